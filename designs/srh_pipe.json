@@ -1,0 +1,69 @@
+{
+  "top": "srh_pipe",
+  "files": [
+    "rtl/srh_pkg.sv",
+    "rtl/srh_sram_256x64.sv",
+    "rtl/srh_clock_gate.sv",
+    "rtl/srh_decode.sv",
+    "rtl/srh_sid_table.sv",
+    "rtl/srh_segment.sv",
+    "rtl/srh_encap.sv",
+    "rtl/srh_format.sv",
+    "rtl/srh_pipe_ctrl.sv",
+    "rtl/srh_pipe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "srh_tb",
+    "files": [
+      "rtl/srh_sync.sv",
+      "rtl/srh_sram_256x128.sv",
+      "rtl/srh_list_store.sv",
+      "rtl/srh_fetch_arbiter.sv",
+      "rtl/srh_ring_node.sv",
+      "rtl/srh_slice.sv",
+      "tb/srh_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed"
+    ],
+    "instance": "dut.u_pipe0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/srh_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/srh_pipe/config.mk",
+    "sdc": [
+      "constraints/srh_pipe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hdr_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,2 @@
+include = "signoff/srh_slice.limits.toml"
+design = "design.json"

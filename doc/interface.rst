@@ -108,7 +108,9 @@ Code  Name          Meaning for the deparser
 5     EXCEPTION     Punt the packet unchanged; ``rwN_adj[3:0]`` gives the reason
 ===== ============= ==========================================================
 
-``rwN_status[3]`` (INNER_HL) is 1 for every encapsulating result. The
+``rwN_status[3]`` (INNER_HL) is 1 for every successful encapsulating
+result, and 0 for every other result, an encapsulating action's exception
+included. The
 deparser must then decrement the hop limit of the original IPv6 header,
 which follows the rewrite unchanged, because the rewrite port cannot carry
 both headers.
@@ -214,8 +216,9 @@ applies decides the result.
    d. SL above 0 moves to the next segment (NEXT). The new SL is SL - 1,
       and it must be at most 2 (else WINDOW), because Segment List[3] and
       later lie outside the window.
-   e. With SL 0, USD decapsulates, and USP with an SRH pops the SRH
-      (POP_USP). Otherwise the header gives exception LAST_SEGMENT.
+   e. With SL 0, USD decapsulates, and otherwise USP with an SRH pops the
+      SRH (POP_USP). USD wins when both are set. Otherwise the header gives
+      exception LAST_SEGMENT.
 
    A decapsulation needs an inner IPv6 packet: SRH.NH with an SRH, or NH
    without one, must be 41, else exception INNER.
@@ -304,8 +307,10 @@ and tag. The status is FORWARD with INNER_HL set (8).
 Drop and reserved actions
 -------------------------
 
-Drop (action 4) gives status DROP. Actions 5 to 7 give exception ACTION.
-Neither reads a table.
+Drop (action 4) gives status DROP, and actions 5 to 7 give exception
+ACTION, whatever the header holds. Neither reads a table or checks a field.
+The outer hop limit of an encapsulation is sent as the policy or the
+default register gives it, and is not checked.
 
 Exception reasons
 -----------------
@@ -369,10 +374,13 @@ BUSY frames. Every frame is a write.
 
 The node answers:
 
-* REJECTED for an unmapped address, and for a commit whose staged policy
-  is incomplete (see List store).
-* BUSY while the previous accepted frame is still crossing into the core
-  domain, and while the core domain is in reset (see Resets).
+* REJECTED for an unmapped address, whether or not the node is busy.
+* BUSY, for every mapped address, while the previous accepted frame is
+  still crossing into the core domain, and while the core domain is in reset
+  (see Resets). A BUSY frame changes nothing, so a BUSY commit leaves the
+  staging mask as it was.
+* REJECTED for a commit whose staged policy is incomplete (see List
+  store), when the node is not busy.
 * ACCEPTED otherwise. The write is then carried out once in the core
   domain. A core reset can make it happen twice, which is harmless because
   every write is idempotent.
@@ -389,7 +397,8 @@ others            Unmapped              Answered REJECTED
 ================= ==================== ============================================
 
 A pipe address with ``[19:10]`` not 0, a store address with ``[19:11]``
-not 0 and a pipe register number 3 are unmapped too.
+not 0 and a pipe register number 3 are unmapped too. Bits ``[8:2]`` of a
+pipe register address are ignored.
 
 Pipe registers:
 
@@ -404,7 +413,8 @@ No.  Name               Function
 A source address update is written high word first, then low word. Headers
 built before the low word is written use the whole old address, and headers
 built after it the whole new one, so no header carries a mixed address. The
-source and default hop limit are 0 after a core reset. Local-SID entries and
+source address, its shadow and the default hop limit are 0 after a core
+reset. Local-SID entries and
 store contents keep their values through every reset, and are unknown at
 power-up.
 

@@ -454,8 +454,10 @@ Case                                            Outcome
 Ring write and lookup of the same local-SID     A header that leaves the pipe's input register at or before the
 entry                                           write's edge reads the old entry, a later one the new entry. The
                                                 write lands at most 48 core cycles after the node answers the frame
-                                                ACCEPTED, and never before the frame reaches the node, so headers
-                                                accepted in that window may see either (the order is free).
+                                                ACCEPTED (or, for a frame accepted before the node saw a core reset,
+                                                at most 48 core cycles after that reset ends), and never before the
+                                                frame reaches the node, so headers accepted in that window may see
+                                                either (the order is free).
 Store commit and fetch of the same policy       The fetch returns the whole old or the whole new list. The commit
                                                 takes the SRAM cycle before any fetch of that cycle. The window in
                                                 which either is seen is the same as for local-SID writes.
@@ -508,6 +510,12 @@ Minimum length. Each reset must be held low for at least 32 ns (8
 reset stages, the ring node's view of the core reset (at most 4 ring
 cycles) and the return of the crossing's handshake to idle (at most 4 ring
 cycles).
+
+Both resets together. At power-up both resets must be asserted together,
+because the crossing's state is known only once both domains are reset.
+When both resets overlap, a write that was accepted but had not yet been
+taken by the core domain may be lost, so the master must resend every
+write whose effect it has not seen after such a reset.
 
 A transfer in the first cycle after a reset ends is taken normally: a
 header offered in the cycle after edge *j* + 3 is accepted at edge *j* + 4,

@@ -1,0 +1,131 @@
+# Stage reports
+
+proc cell_class {master} {
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return macro
+  }
+  switch -glob $name {
+    TAPCELL* { return tap }
+    FILLER* - DECAP* { return fill }
+    TIEHI* - TIELO* { return tie }
+    SDF* { return scan_flop }
+    DFF* { return flop }
+    DHL* - DLL* { return latch }
+    ICG* { return clock_gate }
+    BUF* - HB* { return buffer }
+    INV* - CKINV* { return inverter }
+    default { return logic }
+  }
+}
+
+proc report_file {stage name} {
+  file mkdir $::build/reports
+  return $::build/reports/${stage}_$name.txt
+}
+
+proc report_cells {stage} {
+  set count [dict create]
+  set area [dict create]
+  set vt_count [dict create]
+  foreach class {logic inverter buffer flop scan_flop latch clock_gate tie tap fill macro} {
+    dict set count $class 0
+    dict set area $class 0.0
+  }
+  foreach vt {L R SL} {
+    dict set vt_count $vt 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set class [cell_class $master]
+    dict incr count $class
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    dict set area $class [expr {[dict get $area $class] + $size}]
+    if {$class ni {tap fill macro} && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr vt_count $vt
+    }
+  }
+
+  set cells 0
+  set cell_area 0.0
+  foreach class {logic inverter buffer flop scan_flop latch clock_gate tie} {
+    incr cells [dict get $count $class]
+    set cell_area [expr {$cell_area + [dict get $area $class]}]
+  }
+  set lines [list [format "%-12s %8s %10s" class cells area_um2]]
+  dict for {class number} $count {
+    lappend lines [format "%-12s %8d %10.1f" $class $number [dict get $area $class]]
+  }
+  lappend lines [format "%-12s %8d %10.1f" "std cells" $cells $cell_area]
+  lappend lines "placed cells with taps: [expr {$cells + [dict get $count tap]}]"
+  foreach vt {L R SL} {
+    lappend lines [format "Vt %-3s %6d cells %5.1f%%" $vt [dict get $vt_count $vt] \
+      [expr {100.0 * [dict get $vt_count $vt] / max(1, $cells)}]]
+  }
+  set text [join $lines \n]
+  puts "== $stage cells\n$text"
+  set out [open [report_file $stage cells] w]
+  puts $out $text
+  close $out
+  return [list $count $area]
+}
+
+proc report_utilization {stage area} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set used 0.0
+  dict for {class value} $area {
+    if {$class ne "fill"} {
+      set used [expr {$used + $value}]
+    }
+  }
+  set die [$block getDieArea]
+  set text [format "die %.3f x %.3f um, core %.1f um2, cells with taps and macros %.1f um2, utilization %.1f%%" \
+    [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $core_area $used \
+    [expr {100.0 * $used / $core_area}]]
+  puts "== $stage utilization\n$text"
+  set out [open [report_file $stage utilization] w]
+  puts $out $text
+  close $out
+}
+
+proc report_setup {stage} {
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set text [format "setup at SS: WNS %.1f ps, TNS %.1f ps, failing endpoints %d" \
+    [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::endpoint_violation_count max]]
+  puts "== $stage timing\n$text"
+  set out [open [report_file $stage timing] w]
+  puts $out $text
+  close $out
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+    >> [report_file $stage timing]
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout cap slew input_pins} -digits 1 >> [report_file $stage timing]
+
+  # Register to register alone, since the port budgets take most of the cycle
+  report_checks -path_delay max -from [all_registers] -to [all_registers] \
+    -fields {fanout cap slew} -digits 1 >> [report_file $stage timing]
+}
+
+# Global route estimate, on the database in memory only
+proc report_congestion {stage} {
+  utl::teeStringBegin
+  global_route -allow_congestion -verbose \
+    -congestion_report_file [report_file $stage congestion_markers]
+  set log [utl::teeStringEnd]
+  set final [string range $log [string first "Final congestion report" $log] end]
+  set lines [regexp -all -line -inline {^(?:Layer|M[0-9]|Total)\s.*$} $final]
+  set text [join $lines \n]
+  puts "== $stage congestion\n$text"
+  set out [open [report_file $stage congestion] w]
+  puts $out $text
+  close $out
+}
+
+proc report_stage {stage} {
+  lassign [report_cells $stage] count area
+  report_utilization $stage $area
+  report_setup $stage
+}

@@ -1,0 +1,62 @@
+# srh_pipe flow settings, by stage (lengths in um)
+
+set design srh_pipe
+set build build/srh_pipe
+set block_macros {fakeram_256x64}
+set func_sdc constraints/srh_pipe_func.sdc
+
+# Outline, on the top's grid of 1.728 by 8.64 (see flow/srh_pipe/README.md)
+set die_width 84.672
+set die_height 129.6
+set core_margin_y 0.54
+set site asap7sc7p5t
+set target_utilization 0.52
+set target_aspect 1.6
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# SID table SRAMs, flush with the west and east edges
+set sram_master fakeram_256x64
+set sram_y 4.32
+set sram_halo_x 2.16
+set sram_halo_y 1.08
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Supply grid: M1 and M2 rails, M5 and M6 straps, M6 as the block's pins
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+# This offset keeps every M5 strap off the SRAMs' side edges, because a strap
+# that only half covers the ends of their supply bars gets no via there.
+set m5_offset 0.2
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+
+# Pins
+set data_pin_layer M3
+set data_pin_pitch 0.108
+set control_pin_layer M5
+set control_pin_pitch 0.096
+set pin_length 0.216
+set strap_pin_clearance 0.1
+
+# Scan
+set scan_master SDFHx1_ASAP7_75t_L
+set plain_flops {DFFHQN*}
+set synchronizers {}
+set tie_master TIELOx1_ASAP7_75t_L
+set tie_pin L
+set tie_group 8
+
+# Placement
+set place_density 0.50

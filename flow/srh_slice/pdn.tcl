@@ -1,0 +1,53 @@
+# Supply grid: M1 and M2 rails, M7 straps that land on the pipes' M6 pins, M8 and
+# M9 across the top with the M9 straps wider over the SRAM columns
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Half a pitch between the straps of the two nets
+proc pair_spacing {width pitch} {
+  return [expr {$pitch / 2.0 - $width}]
+}
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
+  -spacing [pair_spacing $m7_width $m7_pitch]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
+  -spacing [pair_spacing $m8_width $m8_pitch]
+
+# M9 in two runs: wide straps over the SRAM columns, where about 3 W/mm2 is drawn,
+# and the standard width over the pipes.
+set sram_pairs [expr {int(ceil(($sram_east - $core_margin_x) / $m9_pitch))}]
+add_pdn_stripe -grid core -layer M9 -width $m9_sram_width -pitch $m9_pitch -offset $m9_offset \
+  -spacing [pair_spacing $m9_sram_width $m9_pitch] -number_of_straps $sram_pairs
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
+  -offset [expr {$m9_offset + $sram_pairs * $m9_pitch}] \
+  -spacing [pair_spacing $m9_width $m9_pitch]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# Pipes: their M6 straps are their supply pins, met by our M7 straps.
+define_pdn_grid -name pipe -macro -cells $pipe_master -voltage_domains CORE \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid pipe -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# SRAMs: their supply pins are M4 bars across the macro, so M5 and M6 straps
+# over each one carry them up to the M7 straps.
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch \
+  -offset $sram_m5_offset -spacing $sram_m5_spacing
+add_pdn_stripe -grid sram -layer M6 -width $sram_m6_width -pitch $sram_m6_pitch \
+  -offset $sram_m6_offset -spacing $sram_m6_spacing
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+pdngen

@@ -54,8 +54,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
-    ]
+      "+test=directed +seed=1",
+      "+test=random +seed=2",
+      "+test=encap +seed=3",
+      "+test=workload +seed=4",
+      "+test=update +seed=5",
+      "+test=commit +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=table_write +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/srh_model.py",

@@ -56,6 +56,7 @@ module srh_ring_node
   logic                      req_seen;
   logic                      ack;
   logic                      execute;
+  logic [3:0]                landing;
   logic                      command_valid;
   logic [3:0]                command_target;
   logic [10:0]               command_index;
@@ -183,16 +184,25 @@ module srh_ring_node
     .q   (req_seen)
   );
 
-  // Handshake acknowledge and command capture
-  assign execute = req_seen && !ack;
+  // Handshake acknowledge and command capture. We raise ack only four
+  // edges after the command is taken, when a pipe's SRAM write (the longest
+  // path) has landed. The pipes share this reset stage, so a core reset
+  // that cuts a write short also clears landing, ack stays low, and the
+  // write runs again after the reset from the req that is still held.
+  assign execute = req_seen && !ack && landing == '0;
 
   always_ff @(posedge clk) begin
     if (!engine_rst_n) begin
       ack <= 1'b0;
+      landing <= '0;
       command_valid <= 1'b0;
     end else begin
-      ack <= req_seen;
+      landing <= {landing[2:0], execute};
       command_valid <= execute;
+      if (landing[3])
+        ack <= 1'b1;
+      else if (!req_seen)
+        ack <= 1'b0;
     end
   end
 

@@ -53,9 +53,12 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# SID table banks
+# SID table banks, and the list store that the shared bench builds around the pipe
 [[macro]]
 name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
 
 # Scan flops are swapped in after the floorplan and stitched in the layout
 [[inserted]]

@@ -1983,7 +1983,8 @@ module srh_tb;
     check(total_accepted == total_results + total_lost, "accepted headers and results differ");
     check(compared > 0, "no result was compared");
     for (int p = 0; p < PIPES; p++) check(results[p] > 0, $sformatf("pipe %0d gave no result", p));
-    if (errors == 0) $display("BENCH PASS %s: %0d results compared, %0d other checks", test_name, compared, checks);
+    $display("test %s: %0d results compared, %0d other checks, %0d errors", test_name, compared, checks, errors);
+    if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
     $finish;
   endtask

@@ -335,6 +335,8 @@ def directed_cases(build, slice_, pipe):
     add("x_payload_zero", build.end_header(0, pl=0), endpoint("end_usd"))
     add("x_last_sl0", build.end_header(0), endpoint("end"))
     add("x_last_nosrh", build.plain(), endpoint("end"))
+    add("x_last_type4_not_srh", build.window(ipv6(200, 60, 64, LOCAL), srh(1, 2, SEGMENTS)),
+        endpoint("end"))
     add("x_last_type3", build.end_header(1, kind=3), endpoint("end"))
     add("x_end_hl1", build.end_header(1, hl=1), endpoint("end"))
     add("x_end_hl0", build.end_header(2, hl=0), endpoint("end"))

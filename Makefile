@@ -22,7 +22,7 @@ PIPE = build/srh_pipe
 PIPE_CONFIG = flow/srh_pipe/config.mk
 PIPE_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(PIPE_CONFIG)) WORK_HOME=$(abspath $(PIPE)/orfs)
 PIPE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/srh_pipe.json"))["files"]))')
-PIPE_SDC = constraints/srh_pipe_func.sdc constraints/srh_pipe_shift.sdc
+PIPE_SDC = constraints/srh_pipe_func.sdc constraints/srh_pipe_shift.sdc constraints/srh_pipe_flow.sdc
 PIPE_COMMON = flow/common/asap7_init.tcl flow/common/asap7.mk flow/srh_pipe/settings.tcl \
 	flow/srh_pipe/report.tcl
 
@@ -54,14 +54,24 @@ pipe-floorplan-steps:
 pipe-place: pipe-floorplan
 	$(STAMP) $(PIPE)/3_place.stamp --output $(PIPE)/3_place.odb \
 		--input $(PIPE)/2_floorplan.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_COMMON)) \
+		--input flow/srh_pipe/place_global.tcl --input flow/srh_pipe/scan_stitch.tcl \
 		--input flow/srh_pipe/place.tcl \
 		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-place-steps
 
 pipe-place-steps:
 	@mkdir -p $(PIPE)/logs $(PIPE)/reports doc/images
+	$(OPENROAD) -log $(PIPE)/logs/3_1_place_gp.log flow/srh_pipe/place_global.tcl
 	$(OPENROAD) -log $(PIPE)/logs/3_place.log flow/srh_pipe/place.tcl
 	convert $(PIPE)/3_place.png -colors 16 PNG8:doc/images/srh_pipe_place.png \
 		|| cp $(PIPE)/3_place.png doc/images/srh_pipe_place.png
 
 pipe-check: pipe-place
 	python3 scripts/check_floorplan.py $(PIPE)/3_place.odb
+
+# srh_slice
+include flow/srh_slice/top.mk
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

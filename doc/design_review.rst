@@ -6,7 +6,17 @@ the requirements and the architecture, and whose job was to break it with
 concrete cases. A second reading of the architecture against the
 requirements added cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it.
-The last column says whether that test or run has passed yet.
+The last column says whether that test or run has passed yet. The bench
+runs passed under ``signoff run --only bench`` at the pipe level on commit
+f020a79 and at the slice level on commit b12ff66. "Partly" means that part of the coverage has run. DR-3 has passed
+its bench run, and the gate-level runs from random starts are still to
+come. DR-5 has passed at placement (worst list-return slack +315.5 ps with
+M4 capacitance x 1.12, north-band M4 use at most 44% of tracks and M6 at
+most 39% in the placement's route estimate), and waits for global routing.
+DR-10 is held by the top floorplan check, and the routed top is still to
+come. DR-11 was measured at placement: the top has 14,457 cells of its own
+with taps, 6,798 of them port buffers, against the 12,000 planned, so the
+plan stands.
 
 Findings
 --------
@@ -14,39 +24,39 @@ Findings
 ===== ======== ============================================================ ============================================================== ================================== ==========
 ID    Severity Failing case                                                 Fix                                                            Covered by                         Status
 ===== ======== ============================================================ ============================================================== ================================== ==========
-DR-1  serious  A header offered during a synchronous reset sees ready at 1   ``hdr_ready`` ANDed with the pipe's registered reset state; the  bench ``core_reset``               open
+DR-1  serious  A header offered during a synchronous reset sees ready at 1   ``hdr_ready`` ANDed with the pipe's registered reset state; the  bench ``core_reset``               passed
                (every valid is clear) and is lost; a held ring write leaves   write engine leaves reset with the pipes
                on the table-write bus before the pipes leave reset
-DR-2  serious  A return that releases a stall arrives in the cycle a table    a pending write blocks the input register for exactly one edge,  bench ``table_write``              open
+DR-2  serious  A return that releases a stall arrives in the cycle a table    a pending write blocks the input register for exactly one edge,  bench ``table_write``              passed
                write was given, so the lookup and the write share an edge     decided from registers in the same cycle
-DR-3  serious  Valid flops behind their stage's clock gate miss a reset in a  valids and control on the ungated clock; gate enables include    bench ``core_reset``, gate-level   open
+DR-3  serious  Valid flops behind their stage's clock gate miss a reset in a  valids and control on the ungated clock; gate enables include    bench ``core_reset``, gate-level   partly
                stall; the queues clear and the pipe waits forever             the reset                                                       runs from random starts
 DR-4  serious  The top SRAM columns (about 3 W/mm²) exceed a 2.0% IR share    0.3% pipe and 2.2% top; bumps as 16 um pads on a 40 um lattice;  sign-off ``ir`` at both levels     open
                                                                             wider M8 and M9 straps over the SRAMs
-DR-5  moderate The north band cannot carry its 570 east-west wires on M6      one east-running return bus, no repeater register, M4 and M6 at  top global-route congestion, list  open
+DR-5  moderate The north band cannot carry its 570 east-west wires on M6      one east-running return bus, no repeater register, M4 and M6 at  top global-route congestion, list  partly
                alone, and a mid-band register doubles the load                half their tracks, slack kept for the kit update's 12% on M4     and request slack with M4 x 1.12
 DR-6  moderate 250 + 300 ps of insertion with the late derate gives 609 ps,   230 + 270 ps, skew 30 + 15 + 35 ps with 20 ps in reserve, judged  flat insertion and skew script      open
                over 595; 40 + 20 + 40 ps of skew spends the whole 100 ps       after the kit update
-DR-7  moderate Resets are seen late across domains, a short pulse can pass    both resets at least 32 ns with both clocks running; each        bench ``reset_min``,               open
+DR-7  moderate Resets are seen late across domains, a short pulse can pass    both resets at least 32 ns with both clocks running; each        bench ``reset_min``,               passed
                unseen, and no minimum lengths were given                      domain's view of the other through a two-flop synchronizer       ``ring_reset``, ``core_reset``
-DR-8  moderate End with incoming SL 4 needs Segment List[3], outside the     exception WINDOW (and the other malformed cases) with no rewrite  directed cases ``x_*``             open
+DR-8  moderate End with incoming SL 4 needs Segment List[3], outside the     exception WINDOW (and the other malformed cases) with no rewrite  directed cases ``x_*``             passed
                window, and a 3:1 select wraps to Segment List[0]               and strip 0
 DR-9  minor    Stitching by location can end a chain on a handshake           every synchronizer flop is non-scan                              sign-off ``crossings`` after scan  open
                synchronizer's first stage
-DR-10 minor    An 88 um pipe pitch puts pipes 1 to 3 off the top's tracks     pitch and origins on 1.728 um in x and 8.64 um in y              floorplan check script             open
-DR-11 minor    The top's port buffers alone are about 6,500 cells, and four   top chains follow the real flop count (three); the top's count   first synthesis and placement      open
+DR-10 minor    An 88 um pipe pitch puts pipes 1 to 3 off the top's tracks     pitch and origins on 1.728 um in x and 8.64 um in y              floorplan check script             partly
+DR-11 minor    The top's port buffers alone are about 6,500 cells, and four   top chains follow the real flop count (three); the top's count   first synthesis and placement      partly
                top chains of 1,100 flops would need flops the function lacks  is measured and the size corrected
-R2-1  serious  A NEXT-C-SID header with SL 0 and C-SIDs left becomes an       C-SID steps are tested before the SL 0 rule                     directed ``csid_next_sl0``,        open
+R2-1  serious  A NEXT-C-SID header with SL 0 and C-SIDs left becomes an       C-SID steps are tested before the SL 0 rule                     directed ``csid_next_sl0``,        passed
                exception instead of advancing; REPLACE-C-SID alike                                                                              ``csid_replace_sl0``
-R2-2  serious  A reduced SRH (SL = LE + 1) is rejected at its first endpoint  the exception is for SL above LE + 1 only                        directed case fed from the          open
+R2-2  serious  A reduced SRH (SL = LE + 1) is rejected at its first endpoint  the exception is for SL above LE + 1 only                        directed case fed from the          passed
                                                                                                                                               model's H.Encaps.Red output
-R2-3  serious  A BUSY or lost frame, or a core reset in mid-policy, lets a    staging mask in the ring node; a commit with a word missing is   bench ``commit``, ``core_reset``   open
+R2-3  serious  A BUSY or lost frame, or a core reset in mid-policy, lets a    staging mask in the ring node; a commit with a word missing is   bench ``commit``, ``core_reset``   passed
                commit write stale words                                       REJECTED and the master resends the policy
-R2-4  moderate The inner hop limit is never decremented after encapsulation,  INNER_HL status bit for the deparser; no outer hop-limit check    directed ``encap_*``, ``decap_hl1`` open
+R2-4  moderate The inner hop limit is never decremented after encapsulation,  INNER_HL status bit for the deparser; no outer hop-limit check    directed ``encap_*``, ``decap_hl1`` passed
                and decapsulation with outer hop limit 1 is refused            on decapsulation
-R2-5  moderate An asynchronously asserted reset view reaches synchronous      assertion and release both pass a two-flop synchronizer in the   bench ``reset_min``                open
+R2-5  moderate An asynchronously asserted reset view reaches synchronous      assertion and release both pass a two-flop synchronizer in the   bench ``reset_min``                passed
                logic mid-cycle and only some SRAMs are written                receiving domain; the minimum length covers the delay
-R2-6  moderate A source address written as two words is half old, half new   high word to a shadow, the low word loads all 128 bits           bench ``update``                   open
+R2-6  moderate A source address written as two words is half old, half new   high word to a shadow, the low word loads all 128 bits           bench ``update``                   passed
                between the writes
 ===== ======== ============================================================ ============================================================== ================================== ==========
 

@@ -1,0 +1,85 @@
+# Cremona-SRH
+
+Cremona-SRH is the SRv6 header-editing slice of a carrier router network
+processor, closed on ASAP7 at 1.0 GHz. Four identical editing pipes
+(`srh_pipe`, hardened once and placed four times) each take one header per
+cycle: a 96-byte window from the IPv6 header with 64 bits of lookup
+metadata. They carry out transit, SRv6 endpoint behaviors (End, End.X,
+End.DT6 with PSP, USP, USD, NEXT-C-SID and REPLACE-C-SID) and H.Encaps or
+H.Encaps.Red, and return a rewrite header of up to 96 bytes with a strip
+length for the deparser. The slice top (`srh_slice`) holds the shared
+segment-list store, the policy table, the round-robin fetch arbiter and the
+register-ring node that writes every table.
+
+![The placed slice: four pipes in a row, SRAM columns at the west edge](doc/images/srh_slice_place.png)
+
+The design is **not signed off**. The RTL, testbench, reference model,
+constraints and the flow through placement of both levels are in place. The
+clock tree, routing, GDS, hand-off views and the first whole sign-off run
+are the next work.
+
+## Targets and results
+
+Figures come from the runs named in the last column. Placement timing uses
+ideal clocks, so no figure here stands for the final layout yet.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, pipe | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup WNS +85.2 ps after placement, ideal clocks | `make pipe-place`, commit 13a33c3 |
+| Core clock at SS, top | as above | setup WNS +108.0 ps after placement, ideal clocks, pipe timing model from its placement | `make top-place` |
+| List return and requests with M4 capacitance x 1.12 | positive slack | worst +315.5 ps (list return to pipe 3) | `make top-place`, report `3_place_buses.txt` |
+| Throughput | one header per cycle per pipe | 1000 headers per 1000 cycles, worst pipe | signoff bench, workload run, commits f020a79 (pipe) and b12ff66 (slice) |
+| Encapsulation | one list per cycle per slice | 1000 lists per 1000 cycles | same run |
+| Latency, uncontended | at most 13 cycles | 9 cycles | same run |
+| Hold at SS and FF | 10 ps uncertainty | not measured yet (no clock tree) | |
+| Clock insertion | at most 595 ps | not measured yet | |
+| Clock skew | at most 100 ps | not measured yet | |
+| SLVT share | at most 25% of cells | pipe 1.6%, top 6.4% after placement | placement reports |
+| Pipe utilization | 52% final | 47.6% after placement (tree and repair still to add) | `make pipe-place` |
+| Pipe outline | 1:1.6 | 84.672 x 129.6 um (1:1.53, the nearest on the 8.64 um row grid) | `make pipe-floorplan` |
+| Top outline | about 2.5:1 | 426.816 x 172.8 um (2.47:1) | `make top-floorplan` |
+| Channels between pipes | at most 12 um | 3.456 um | `make top-floorplan` |
+| Static IR drop | 2.5% per rail (0.3% pipe, 2.2% top) | not measured yet | |
+| Cells, all levels | about 108,000 placed | 100,949 (4 x 21,623 pipe + 14,457 top, taps included) | placement reports |
+
+## State
+
+Closed:
+- The interface specification, the plan and the design review table
+  (`doc/`).
+- The RTL of both levels, hand-written, lint clean.
+- The Python reference model and the generated cases in `tests/cases/`.
+- The self-checking testbench (ten runs), which passes under `signoff` at
+  the pipe level, with coverage and mutants passing there.
+- Synthesis, floorplan, grid, scan-flop swap and placement of both levels.
+
+Open:
+- Scan stitching, clock trees, routing, GDS and hand-off views.
+- The whole `signoff run` at both levels. The open items are listed in
+  `signoff/pending` as they become known.
+- The kit update and its ECO.
+
+## Using it
+
+Tools: the `signoff` command (the project's sign-off, which the project
+needs and does not contain), OpenROAD with OpenROAD-flow-scripts in
+`$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with
+pytest. The ASAP7 kit comes from the flow's platform folder.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: lock, model tests, testbench and mutants under `signoff`, the pipe's flow through placement, the early sign-off of both levels and the floorplan checks |
+| `make pipe-place` | Synthesis, floorplan and placement of the pipe |
+| `make top-place` | The same for the top, with the pipe as a macro |
+| `python3 model/gen_cases.py` | Regenerates `tests/cases/` |
+
+`build/` holds every result and is not committed. Each flow stage reruns
+only when the content of its inputs changes.
+
+## Documents
+
+- `doc/plan.rst`: the design plan, with the floorplan, clocking and budgets.
+- `doc/interface.rst`: ports, tables, ring frames and resets, enough to
+  verify from.
+- `doc/design_review.rst`: the review findings and what covers each.
+- `doc/checks.rst`: the project's own check scripts.

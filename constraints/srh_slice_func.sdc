@@ -68,16 +68,15 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[34]}]
 
 # Pipe outputs without arcs
 # Case analysis: each pipe drives the low three bits of rw_len and rw_strip
-# (whole 8-byte units) and, until its chains are stitched, scan_out from tie
-# cells. Its timing model has no arcs for these pins, so their value is given here.
+# (whole 8-byte units) from tie cells. Its timing model has no arcs for these
+# pins, so their value is given here.
 set_case_analysis 0 [get_pins {u_pipe*/rw_len[0] u_pipe*/rw_len[1] u_pipe*/rw_len[2]}]
 set_case_analysis 0 [get_pins {u_pipe*/rw_strip[0] u_pipe*/rw_strip[1] u_pipe*/rw_strip[2]}]
-set_case_analysis 0 [get_pins {u_pipe*/scan_out[*]}]
 
 # Resets
 # rst_n is asynchronous to both clocks (Cremona-SRH interface, Resets) and
-# reaches only the first stage of its synchronizer. Bounded to one clk period
-# so the port buffer and wire stay short; no hold check on an asynchronous input.
+# reaches only the first stage of its synchronizer. A bound of one clk period keeps
+# its port buffer and wire short, and as an asynchronous input it has no hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] \
   -to [get_pins {u_rst_sync.stage1$*/D}]

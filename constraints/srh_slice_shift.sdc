@@ -55,16 +55,16 @@ set_output_delay {*}$shift_ring -min 0 $ring_outputs
 
 # Pipe outputs without arcs
 # Case analysis: each pipe drives the low three bits of rw_len and rw_strip
-# (whole 8-byte units) and, until its chains are stitched, scan_out from tie
-# cells. Its timing model has no arcs for these pins, so their value is given here.
+# (whole 8-byte units) from tie cells. Its timing model has no arcs for these
+# pins, so their value is given here.
 set_case_analysis 0 [get_pins {u_pipe*/rw_len[0] u_pipe*/rw_len[1] u_pipe*/rw_len[2]}]
 set_case_analysis 0 [get_pins {u_pipe*/rw_strip[0] u_pipe*/rw_strip[1] u_pipe*/rw_strip[2]}]
-set_case_analysis 0 [get_pins {u_pipe*/scan_out[*]}]
 
 # Resets
 # rst_n is asynchronous to both clocks (Cremona-SRH interface, Resets) and
-# reaches only the first stage of its synchronizer. The bound is the functional
-# mode's, so the port buffer and wire stay short; no hold check on an asynchronous input.
+# reaches only the first stage of its synchronizer. A bound of one functional
+# clk period keeps its port buffer and wire short, and as an asynchronous input
+# it has no hold check.
 set_input_delay {*}$shift 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] \
   -to [get_pins {u_rst_sync.stage1$*/D}]
@@ -76,9 +76,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] \
   -to [get_pins {u_ring_rst_sync.stage1$*/D}]
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins {u_ring_rst_sync.stage1$*/D}]
 
-# Crossings between the shift clocks, which are asynchronous. Each keeps a
-# bound of one functional clk period from its launching register, without clock latency,
-# and has no hold check.
+# Crossings between the shift clocks, which are asynchronous. Each keeps the
+# functional mode's bound of one clk period from its launching register, without
+# clock latency, and has no hold check.
 
 # The core reset state, seen by the ring node through a two-flop synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells {core_rst_n$*}] \

@@ -1,4 +1,4 @@
-# srh_slice floorplan: outline, pipes and SRAMs, pins, taps, scan flops and supply grid
+# srh_slice floorplan
 
 source flow/srh_slice/settings.tcl
 source flow/srh_slice/init.tcl
@@ -40,7 +40,7 @@ set pipe_y [snap_up [expr {$core_margin_y + $south_band}] $grid_y]
 set pipe_top [expr {$pipe_y + $pipe_height}]
 
 # Outline
-set die_width [snap_up [expr {$pipe_x + 3 * $pipe_pitch + $pipe_width + 1.0 + $core_margin_x}] $grid_x]
+set die_width [snap_up [expr {$pipe_x + 3 * $pipe_pitch + $pipe_width + $east_gap + $core_margin_x}] $grid_x]
 set die_height [snap_up [expr {$pipe_top + $north_band + $core_margin_y}] $grid_y]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -58,7 +58,7 @@ source flow/srh_slice/macros.tcl
 # Pins over the pipes' own, the rest on the west edge
 source flow/srh_slice/pins.tcl
 
-# Taps; rows within the halo of a macro are cut, which empties the channels
+# Taps. Rows within the halo of a macro are cut, which empties the channels.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 

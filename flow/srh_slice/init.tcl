@@ -1,4 +1,4 @@
-# Slice top session at SS: views, dont-use list, wires and the checks every stage runs
+# Slice top session at SS, with the checks that every stage runs
 
 set_thread_count $threads
 

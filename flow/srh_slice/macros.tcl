@@ -1,4 +1,4 @@
-# Pipes in one row, R0; SRAM columns against the west edge, pins facing east
+# Pipes in one row in R0, and SRAM columns against the west edge with pins facing east
 
 set block [ord::get_db_block]
 
@@ -41,7 +41,7 @@ for {set index 1} {$index < 4} {incr index} {
 
 # SRAMs. fakeram has all its pins on its west edge (M4), so every one is
 # mirrored to face the arbiter. The 256x128s end just below the pipes' top
-# edge, next to the north band; the 256x64 stands under the first.
+# edge, next to the north band, and the 256x64 stands under the first.
 set talls [instances_of fakeram_256x128]
 set shorts [instances_of fakeram_256x64]
 if {[llength $talls] != 3 || [llength $shorts] != 1} {

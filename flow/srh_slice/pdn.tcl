@@ -29,7 +29,8 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [pair_spacing $m9_width $m9_pitch]
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stack holds a V6 cut like the M6 to M7 connections, so it takes their pitch.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

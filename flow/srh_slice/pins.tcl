@@ -1,5 +1,5 @@
-# Pins: parser ports under their pipe's hdr_ pins (south), deparser ports over its
-# rw_ pins (north), ring, clock, reset and scan ports on the west edge
+# Parser ports under their pipe's hdr_ pins (south), deparser ports over its rw_
+# pins (north), and ring, clock, reset and scan ports on the west edge
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -60,8 +60,10 @@ foreach bterm [$block getBTerms] {
   dict incr counts $edge
 }
 
-# West edge, within the north band, on every other track of M4 and M6 in turn.
-# The groups run from north to south, so the clock sits in the middle of the band.
+# West edge, on every other track of M4 and M6 in turn. Ports that meet a pipe
+# pin on the pipe's south edge (the pipes' own scan chains) stand in the south
+# band, the rest in the north band. The north group runs from north to south,
+# so the clock sits in the middle of the band.
 proc west_tracks {layer low high} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   set tracks {}
@@ -90,34 +92,56 @@ proc ports {pattern} {
   return [lsort -dictionary $names]
 }
 
+proc meets_south_pipe_pin {name} {
+  set found [pipe_pin [[ord::get_db_block] findBTerm $name]]
+  if {![llength $found]} {
+    return 0
+  }
+  lassign $found inst layer x y
+  set box [$inst getBBox]
+  return [expr {abs($y - [$box yMin]) < abs($y - [$box yMax])}]
+}
+
+proc put_west {names low high} {
+  set slots {}
+  foreach layer $::west_pin_layers {
+    foreach y [west_tracks $layer [ord::microns_to_dbu $low] [ord::microns_to_dbu $high]] {
+      lappend slots [list $y $layer]
+    }
+  }
+  set slots [lsort -integer -decreasing -index 0 $slots]
+  if {[llength $slots] < [llength $names]} {
+    error "[format %.2f $low] to [format %.2f $high] um holds [llength $slots] west pins, [llength $names] wanted"
+  }
+  set step [expr {double([llength $slots]) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    lassign [lindex $slots [expr {int($index * $step)}]] y layer
+    place_pin -pin_name $name -layer $layer \
+      -pin_size [list $::pin_length [lindex [pin_size $layer] 0]] \
+      -location [list [expr {$::pin_length / 2}] [ord::dbu_to_microns $y]] -force_to_die_boundary
+    incr index
+  }
+}
+
 set west [concat \
   [ports scan_out*] [ports scan_in*] scan_mode scan_en \
   rst_n clk ring_clk ring_rst_n \
   ring_in_valid [ports ring_in_frame*] ring_out_valid [ports ring_out_frame*]]
-set band_low [ord::microns_to_dbu [expr {$pipe_top + 1.0}]]
-set band_high [ord::microns_to_dbu [expr {$die_height - $core_margin_y - 1.0}]]
-set slots {}
-foreach layer $west_pin_layers {
-  foreach y [west_tracks $layer $band_low $band_high] {
-    lappend slots [list $y $layer]
+set west_south {}
+set west_north {}
+foreach name $west {
+  if {[meets_south_pipe_pin $name]} {
+    lappend west_south $name
+  } else {
+    lappend west_north $name
   }
 }
-set slots [lsort -integer -decreasing -index 0 $slots]
-if {[llength $slots] < [llength $west]} {
-  error "the north band holds [llength $slots] west pins, [llength $west] wanted"
-}
-
-# Spread the pins evenly over the free slots
-set step [expr {double([llength $slots]) / [llength $west]}]
-set index 0
-foreach name $west {
-  lassign [lindex $slots [expr {int($index * $step)}]] y layer
-  place_pin -pin_name $name -layer $layer -pin_size [list $pin_length [lindex [pin_size $layer] 0]] \
-    -location [list [expr {$pin_length / 2}] [ord::dbu_to_microns $y]] -force_to_die_boundary
-  lappend placed $name
-  incr index
-}
-puts "pins: [dict get $counts south] south, [dict get $counts north] north, [llength $west] west"
+put_west $west_north [expr {$pipe_top + 1.0}] [expr {$die_height - $core_margin_y - 1.0}]
+put_west $west_south 0.5 [expr {$pipe_y - $pipe_halo_y}]
+lappend placed {*}$west
+puts "pins: [dict get $counts south] south, [dict get $counts north] north,\
+[llength $west_north] west in the north band, [llength $west_south] west in the south band"
 
 # Every signal port placed exactly once
 set loose {}

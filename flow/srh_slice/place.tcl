@@ -1,5 +1,4 @@
-# srh_slice placement: timing-driven global placement, scan chains, port buffers,
-# repair_design and detailed placement
+# srh_slice placement
 
 source flow/srh_slice/settings.tcl
 source flow/srh_slice/init.tcl

@@ -1,5 +1,4 @@
-# Placed top: north-band congestion from a global route estimate, setup at SS
-# on its parasitics, the list return and requests again with M4 x 1.12, picture
+# Reports on the placed top
 
 source flow/srh_slice/settings.tcl
 source flow/srh_slice/init.tcl
@@ -21,14 +20,11 @@ set band_high [$core yMax]
 
 # Picture of the placed top, rendered off screen
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 1600 doc/images/srh_slice_place.png
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Detailed view} true} doc/images/srh_slice_place.png
 
 # Global route estimate, not kept in the database
-utl::teeStringBegin
-global_route -allow_congestion
-set log [utl::teeStringEnd]
-puts "captured [string length $log]"
-set summary [regexp -inline {Final congestion report:.*?Total[^\n]*} $log]
+global_route -allow_congestion -verbose
 set segments $build/reports/3_place_segments.txt
 grt::write_segments $segments
 
@@ -36,6 +32,7 @@ grt::write_segments $segments
 # tracks that the routes take across it (east-west layers), and across
 # horizontal cuts every 2 um up the band (north-south layers).
 set usage [dict create]
+set step [ord::microns_to_dbu 2.0]
 set file [open $segments]
 while {[gets $file line] >= 0} {
   if {[llength $line] != 6} {
@@ -51,14 +48,12 @@ while {[gets $file line] >= 0} {
     }
     set from [expr {min($x1, $x2)}]
     set to [expr {max($x1, $x2)}]
-    set step [ord::microns_to_dbu 2.0]
     for {set cut [expr {($from / $step + 1) * $step}]} {$cut <= $to} {incr cut $step} {
       dict incr usage $layer,$cut
     }
   } else {
     set from [expr {max(min($y1, $y2), $band_low)}]
     set to [expr {min(max($y1, $y2), $band_high)}]
-    set step [ord::microns_to_dbu 2.0]
     for {set cut [expr {($from / $step + 1) * $step}]} {$cut <= $to} {incr cut $step} {
       dict incr usage $layer,v$cut
     }
@@ -95,7 +90,6 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
     $layer [expr {$horizontal ? "east" : "north"}] $tracks $mean [expr {100.0 * $mean / $tracks}] \
     $peak [expr {100.0 * $peak / $tracks}]]
 }
-lappend lines "" "whole die, global route:" {*}$summary
 write_report 3_place congestion [join $lines \n]
 
 # Setup at SS on the global-route parasitics

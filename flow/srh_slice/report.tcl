@@ -1,4 +1,4 @@
-# Stage reports: the top's own cells, utilization, channels and setup timing at SS
+# Stage reports for the slice top
 
 proc cell_class {master} {
   if {[$master isBlock]} {
@@ -16,6 +16,24 @@ proc cell_class {master} {
     INV* - CKINV* { return inverter }
     default { return logic }
   }
+}
+
+# Buffers straight after an input port or straight before an output port
+proc port_buffers {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[cell_class [[$iterm getInst] getMaster]] eq "buffer"} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
 }
 
 proc write_report {stage name text} {
@@ -56,6 +74,7 @@ proc report_cells {stage} {
     }
   }
   lappend lines [format "%-12s %8d %10.1f" "own cells" $cells $cell_area]
+  lappend lines [format "%-12s %8d" "of which port buffers" [port_buffers]]
   foreach vt {L R SL} {
     lappend lines [format "Vt %-3s %6d cells %5.1f%%" $vt [dict get $vt_count $vt] \
       [expr {100.0 * [dict get $vt_count $vt] / max(1, $cells)}]]
@@ -119,8 +138,10 @@ proc report_setup {stage {paths 5}} {
     [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::endpoint_violation_count max]]
   write_report $stage setup $text
   sta::redirect_file_begin $::build/reports/${stage}_paths.txt
-  report_checks -path_delay max -group_path_count $paths -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1
+  report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1
+  report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
   sta::redirect_file_end
 }
 

@@ -1,5 +1,5 @@
-# Stitch the top's chains by location: two on clk and one on ring_clk
-# (scan_in and scan_out 32 and 33, then 34), in serpentine columns.
+# The top's chains, stitched by location in serpentine columns. Chains 32 and 33
+# run on clk and chain 34 on ring_clk.
 
 set block [ord::get_db_block]
 set tie_net [$block findNet scan_tie]

@@ -1,5 +1,5 @@
-# Swap every plain flop but the synchronizers' for a scan flop. SE goes to scan_en;
-# SI is tied low until the chains are stitched after global placement.
+# Swap every plain flop but the synchronizers' for a scan flop. SE goes to scan_en,
+# and SI is tied low until the chains are stitched after global placement.
 
 set block [ord::get_db_block]
 set scan [[ord::get_db] findMaster $scan_master]

@@ -8,7 +8,6 @@ set func_sdc constraints/srh_slice_func.sdc
 
 # Hardened pipe, read-only from its own build
 set pipe_master srh_pipe
-set pipe_build build/srh_pipe
 set pipe_sdc constraints/srh_pipe_func.sdc
 set pipe_lef $views/srh_pipe.lef
 set pipe_lib $views/srh_pipe_SS.lib
@@ -26,6 +25,7 @@ set core_margin_x 2.16
 set core_margin_y 2.16
 set south_band 6.0
 set north_band 32.0
+set east_gap 1.0
 set pipe_channel 4.1
 set pipe_halo_y 0.54
 
@@ -74,7 +74,7 @@ set sram_m6_pitch 5.4
 set sram_m6_offset 0.513
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
-# The platform leaves M8 and M9 without resistance; values of the extraction rules
+# The platform gives M8 and M9 no resistance, so these are the extraction rules' values
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 

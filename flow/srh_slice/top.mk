@@ -1,10 +1,11 @@
-# srh_slice: ORFS synthesis, the pipe's views, then our own floorplan and placement.
-# Included from the project's Makefile, which gives FLOW_HOME, ASAP7_DONT_USE and STAMP.
+# srh_slice flow targets, included from the project's Makefile (FLOW_HOME,
+# ASAP7_DONT_USE and STAMP come from there)
 
 TOP = build/srh_slice
 TOP_THREADS = 4
 TOP_CONFIG = flow/srh_slice/config.mk
 TOP_OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+TOP_PYTHON = $(TOP_OPENROAD) -python
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)' DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(TOP)/orfs)
@@ -44,10 +45,10 @@ top-views:
 		--value '$(FLOW_HOME)' -- $(TOP_MAKE) top-views-steps
 
 top-views-steps:
-	TOP_VIEW=lef TOP_PIPE_FLOORPLAN=$(TOP_PIPE_DB) \
+	TOP_VIEW=lef TOP_PIPE_DB=$(TOP_PIPE_DB) \
 		$(TOP_OPENROAD) -log $(TOP)/logs/views_lef.log flow/srh_slice/views.tcl
 	for corner in SS TT FF; do \
-		TOP_VIEW=$$corner TOP_PIPE_PLACED=$(TOP_PIPE_DB) \
+		TOP_VIEW=$$corner TOP_PIPE_DB=$(TOP_PIPE_DB) \
 			$(TOP_OPENROAD) -log $(TOP)/logs/views_$$corner.log flow/srh_slice/views.tcl || exit 1; \
 	done
 
@@ -77,14 +78,16 @@ top-place-steps:
 	$(TOP_OPENROAD) -log $(TOP)/logs/3_place.log flow/srh_slice/place.tcl
 	$(TOP_OPENROAD) -log $(TOP)/logs/3_place_report.log flow/srh_slice/place_report.tcl
 
+# The floorplan check, then again with one pipe and one pin moved in memory,
+# which it must refuse
 top-check: top-place
-	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -python \
-		scripts/check_top_floorplan.py $(TOP)/3_place.odb
+	$(TOP_PYTHON) scripts/check_top_floorplan.py $(TOP)/3_place.odb
+	! $(TOP_PYTHON) scripts/check_top_floorplan.py $(TOP)/3_place.odb --fault > $(TOP)/reports/check_fault.txt
+	tail -1 $(TOP)/reports/check_fault.txt
 
 # Bump feed points for sign-off, written into signoff/srh_slice.toml
 top-bumps: top-floorplan
-	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -python \
-		scripts/srh_slice_bumps.py $(TOP)/2_floorplan.odb signoff/srh_slice.toml
+	$(TOP_PYTHON) scripts/srh_slice_bumps.py $(TOP)/2_floorplan.odb signoff/srh_slice.toml
 
 top-early: top-synth
 	signoff run -j $(TOP_THREADS) signoff/srh_slice.toml --early $(TOP)/1_synth.v --out $(TOP)/early

@@ -1,4 +1,4 @@
-# Pipe views for the top: the abstract LEF, or the timing model of one corner per session
+# Views of the placed pipe for the top
 
 source flow/srh_slice/settings.tcl
 
@@ -16,7 +16,7 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 
 # Abstract, from the floorplan or any later database
 if {$view eq "lef"} {
-  set source $::env(TOP_PIPE_FLOORPLAN)
+  set source $::env(TOP_PIPE_DB)
   read_db $source
   write_abstract_lef -bloat_occupied_layers $pipe_lef
   puts "views: $pipe_lef from $source"
@@ -34,13 +34,14 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 
-set source $::env(TOP_PIPE_PLACED)
+set source $::env(TOP_PIPE_DB)
 read_db $source
 
 # The pipe's own SDC, less its port driver and case analysis. write_timing_model
 # counts a driving cell into every arc (about 25 ps on ASAP7), and the case
 # analysis would drop the scan arcs that the top's shift mode times.
-set text [read [set file [open $pipe_sdc]]]
+set file [open $pipe_sdc]
+set text [read $file]
 close $file
 set kept {}
 foreach line [split $text \n] {
@@ -58,7 +59,7 @@ read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-# The model holds the pipe's own paths; the top supplies the clock's source latency.
+# The model holds the pipe's own paths, and the top supplies the clock's source latency.
 set_clock_latency -source 0 [all_clocks]
 set model $views/srh_pipe_$view.lib
 write_timing_model -library_name srh_pipe_$view -cell_name $pipe_master $model

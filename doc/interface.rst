@@ -476,9 +476,11 @@ Resets
 ------
 
 Both resets are synchronized in their own domain before any logic uses
-them, in assertion and in release, and each domain sees the other's reset
-state through a two-flop synchronizer too. Every register is reset
-synchronously.
+them, in assertion and in release. The ring node sees the core's reset
+state through a two-flop synchronizer in the ring domain. The core domain
+needs no view of the ring reset, because the held request and data stay
+stable through a ring reset and the core finishes any write it has taken.
+Every register is reset synchronously.
 
 ``rst_n`` (core reset). Let edge *k* be the first ``clk`` edge that
 samples ``rst_n`` low, and edge *j* the first that samples it high again.

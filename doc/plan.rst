@@ -170,8 +170,10 @@ synchronously (no ASAP7 scan flop has an asynchronous reset) and an
 asynchronously asserted reset would reach the D inputs in the middle of a
 cycle. The synchronized core reset reaches the four pipes, the arbiter and
 the write engine through the same number of register stages, so they leave
-reset in the same cycle. Each domain sees the other's reset state through a
-two-flop synchronizer. Both resets are held for at least 32 ns (8 ring
+reset in the same cycle. The ring node sees the core's reset state through
+a two-flop synchronizer. The core needs no view of the ring reset, because
+the request and the held data stay stable through a ring reset, so a write
+that the core has taken always finishes. Both resets are held for at least 32 ns (8 ring
 cycles) with both clocks running: four core reset stages take 4 ns, the
 ring node's view of the core reset takes at most 4 ring cycles, and the
 handshake returns to idle within 4 more.

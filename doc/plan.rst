@@ -275,5 +275,29 @@ level's instances.
 Sizes
 -----
 
-The measured cell counts and the choice of ``CONTAINERS`` are recorded here
-from the first synthesis and placement.
+The counts below come from the first full-size synthesis and placement
+(``make pipe-place`` on commit 13a33c3 and ``make top-place`` on commit
+4a94e6a). Cells include taps and the top's port buffers, and leave out the
+SRAMs.
+
+========== ================ ================ =================
+Level      Synthesis cells  Placed cells     Planned
+========== ================ ================ =================
+pipe       19,940           21,623           24,000
+top (own)  6,875            14,498           12,000
+all levels 86,635           100,990          108,000
+========== ================ ================ =================
+
+The pipe has 7,827 flops, 29% of its cells at placement, because the
+window and the rewrite are carried through ten stages. The top's own count
+is mostly its 6,830 port buffers and 3,834 taps, which matches the review's
+estimate (DR-11), so the planned top size stands.
+
+``CONTAINERS`` stays at 3. The slice lands 6.5% under the planned 108,000
+cells with three containers, and two containers would remove 256 bits from
+every list return register, list stage and store bank, which takes it
+further from the plan. The pipe outline was set from the synthesized area
+(see the pipe's flow notes in ``flow/srh_pipe/README.md``): 84.672 x 129.6
+um, the nearest size on the 1.728 um and 8.64 um grid to 52% final
+utilization at 1:1.6. It comes out at 1:1.53, because the next row step
+(138.24 um) gives 1:1.63 and a lower utilization.

@@ -14,8 +14,10 @@ STAMP = python3 flow/common/stamp.py
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-.PHONY: pipe-synth pipe-floorplan pipe-place pipe-check
-.PHONY: pipe-synth-steps pipe-floorplan-steps pipe-place-steps
+.PHONY: pipe-synth pipe-floorplan pipe-place pipe-check pipe-cts pipe-route pipe-final pipe-gds
+.PHONY: pipe-views pipe-signoff
+.PHONY: pipe-synth-steps pipe-floorplan-steps pipe-place-steps pipe-cts-steps pipe-route-steps
+.PHONY: pipe-final-steps pipe-gds-steps pipe-views-steps
 
 # srh_pipe
 PIPE = build/srh_pipe
@@ -25,6 +27,7 @@ PIPE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 PIPE_SDC = constraints/srh_pipe_func.sdc constraints/srh_pipe_shift.sdc constraints/srh_pipe_flow.sdc
 PIPE_COMMON = flow/common/asap7_init.tcl flow/common/asap7.mk flow/srh_pipe/settings.tcl \
 	flow/srh_pipe/report.tcl
+PIPE_CORNERS = $(PIPE_COMMON) flow/srh_pipe/corners.tcl
 
 pipe-synth:
 	@mkdir -p $(PIPE)
@@ -75,3 +78,13 @@ include flow/srh_slice/top.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+pipe-cts: pipe-place
+	$(STAMP) $(PIPE)/4_cts.stamp --output $(PIPE)/4_cts.odb \
+		--input $(PIPE)/3_place.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_CORNERS)) \
+		--input flow/srh_pipe/cts.tcl --input flow/srh_pipe/sram_clock.tcl \
+		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-cts-steps
+
+pipe-cts-steps:
+	@mkdir -p $(PIPE)/logs $(PIPE)/reports
+	$(OPENROAD) -log $(PIPE)/logs/4_cts.log flow/srh_pipe/cts.tcl

@@ -297,7 +297,7 @@ estimate (DR-11), so the planned top size stands.
 cells with three containers, and two containers would remove 256 bits from
 every list return register, list stage and store bank, which takes it
 further from the plan. The pipe outline was set from the synthesized area
-(see the pipe's flow notes in ``flow/srh_pipe/README.md``): 84.672 x 129.6
+(see "srh_pipe physical flow", Outline): 84.672 x 129.6
 um, the nearest size on the 1.728 um and 8.64 um grid to 52% final
 utilization at 1:1.6. It comes out at 1:1.53, because the next row step
 (138.24 um) gives 1:1.63 and a lower utilization.

@@ -1,22 +1,15 @@
-# srh_pipe placement
+# srh_pipe electrical repair and detailed placement
 
 source flow/srh_pipe/settings.tcl
 source flow/common/asap7_init.tcl
 source flow/srh_pipe/report.tcl
 
-read_db $build/2_floorplan.odb
+read_db $build/3_1_place_gp.odb
 setup_block
-read_constraints $func_sdc
+read_constraints $flow_sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
-
-# Global placement
-global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
-write_db $build/3_1_place_gp.odb
-report_stage 3_1_place_gp
-report_congestion 3_1_place_gp
-grt::clear_route_guides
 
 # Electrical repair and legal placement
 repair_design

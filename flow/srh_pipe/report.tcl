@@ -129,3 +129,90 @@ proc report_stage {stage} {
   report_utilization $stage $area
   report_setup $stage
 }
+
+# Early and late arrival of the rising clock edge at a pin, in ps, by corner
+proc clock_arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found [dict create]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {\(clock (prop|ideal)\)} [$path tag]]} {
+        continue
+      }
+      set corner [lindex [$path tag] 1]
+      set time [expr {[$path arrival] * 1e12}]
+      if {[dict exists $found $corner $side]} {
+        set time [tcl::mathfunc::$side $time [dict get $found $corner $side]]
+      }
+      dict set found $corner $side $time
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Insertion (the midpoint of early and late arrival) and skew at flops and SRAMs
+proc report_clock_tree {stage corners} {
+  sta::worst_slack_cmd max
+  set groups [dict create flops {} srams {}]
+  foreach pin [get_pins {*/CLK */clk}] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      dict lappend groups flops $pin
+    } elseif {$master eq $::sram_master} {
+      dict lappend groups srams $pin
+    }
+  }
+  set lines [list [format "%-6s %-6s %6s %8s %8s %8s %8s %8s" \
+    corner sinks count min_ps max_ps mean_ps skew_ps late_ps]]
+  foreach corner $corners {
+    set all {}
+    dict for {group pins} $groups {
+      set values {}
+      set late 0
+      foreach pin $pins {
+        set arrival [dict get [clock_arrivals $pin] $corner]
+        lappend values [expr {([dict get $arrival min] + [dict get $arrival max]) / 2}]
+        set late [expr {max($late, [dict get $arrival max])}]
+      }
+      lappend all {*}$values
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      lappend lines [format "%-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $corner $group \
+        [llength $values] $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [expr {$high - $low}] $late]
+    }
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    lappend lines [format "%-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $corner both [llength $all] \
+      $low $high [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [expr {$high - $low}]]
+  }
+  set text [join $lines \n]
+  puts "== $stage clock tree\n$text"
+  set out [open [report_file $stage clock_tree] w]
+  puts $out $text
+  close $out
+}
+
+# Setup and hold at each corner
+proc report_corner_slack {stage corners} {
+  set lines [list [format "%-6s %-6s %9s %11s" corner check wns_ps tns_ps]]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      lappend lines [format "%-6s %-6s %9.1f %11.1f" $corner $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  lappend lines "failing endpoints: setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+  set text [join $lines \n]
+  puts "== $stage slack\n$text"
+  set out [open [report_file $stage slack] w]
+  puts $out $text
+  close $out
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 >> [report_file $stage slack]
+}

@@ -4,6 +4,7 @@ set design srh_pipe
 set build build/srh_pipe
 set block_macros {fakeram_256x64}
 set func_sdc constraints/srh_pipe_func.sdc
+set flow_sdc constraints/srh_pipe_flow.sdc
 
 # Outline, on the top's grid of 1.728 by 8.64 (see flow/srh_pipe/README.md)
 set die_width 84.672
@@ -57,6 +58,23 @@ set synchronizers {}
 set tie_master TIELOx1_ASAP7_75t_L
 set tie_pin L
 set tie_group 8
+set scan_chains 8
+set scan_band 1.08
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 32
 
 # Placement
 set place_density 0.50
+
+# Clock tree, from a root buffer at the clk pin, wires estimated on M5
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+set sram_clock_offset 2.5
+
+# Repair after the tree (ps)
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 40

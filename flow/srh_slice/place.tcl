@@ -27,6 +27,7 @@ foreach port {scan_en scan_mode} {
 
 # Electrical repair and legal placement
 repair_design
+source flow/srh_slice/scan_repeaters.tcl
 detailed_placement
 optimize_mirroring
 run_strict check_placement check_placement -verbose

@@ -94,5 +94,10 @@ set tie_pin L
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_L
 
+# Scan outputs of pipes 2 and 3 run up to 390 um to the west edge after a
+# 210 ps pipe pin, so their repeaters are SLVT.
+set scan_repeater BUFx6f_ASAP7_75t_SL
+set scan_repeater_step 70
+
 # Timing of the top buses with the kit update's heavier M4
 set m4_cap_scale 1.12

@@ -71,6 +71,79 @@ pipe-place-steps:
 pipe-check: pipe-place
 	python3 scripts/check_floorplan.py $(PIPE)/3_place.odb
 
+pipe-cts: pipe-place
+	$(STAMP) $(PIPE)/4_cts.stamp --output $(PIPE)/4_cts.odb \
+		--input $(PIPE)/3_place.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_CORNERS)) \
+		--input flow/srh_pipe/cts.tcl --input flow/srh_pipe/sram_clock.tcl \
+		--input flow/srh_pipe/scan_reorder.tcl --input flow/srh_pipe/cts_repair.tcl \
+		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-cts-steps
+
+pipe-cts-steps:
+	@mkdir -p $(PIPE)/logs $(PIPE)/reports
+	$(OPENROAD) -log $(PIPE)/logs/4_1_cts.log flow/srh_pipe/cts.tcl
+	$(OPENROAD) -log $(PIPE)/logs/4_cts.log flow/srh_pipe/cts_repair.tcl
+
+pipe-route: pipe-cts
+	$(STAMP) $(PIPE)/5_route.stamp --output $(PIPE)/5_route.odb \
+		--input $(PIPE)/4_cts.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_CORNERS)) \
+		--input flow/srh_pipe/grt.tcl --input flow/srh_pipe/route.tcl \
+		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-route-steps
+
+pipe-route-steps:
+	@mkdir -p $(PIPE)/logs $(PIPE)/reports
+	$(OPENROAD) -log $(PIPE)/logs/5_1_grt.log flow/srh_pipe/grt.tcl
+	$(OPENROAD) -log $(PIPE)/logs/5_route.log flow/srh_pipe/route.tcl
+
+pipe-final: pipe-route
+	$(STAMP) $(PIPE)/6_final.stamp --output $(PIPE)/6_final.odb --output $(PIPE)/6_final.def \
+		--output $(PIPE)/6_final.v --output doc/images/srh_pipe_route.png \
+		--input $(PIPE)/5_route.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_COMMON)) \
+		--input flow/srh_pipe/final.tcl \
+		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-final-steps
+
+pipe-final-steps:
+	@mkdir -p $(PIPE)/logs $(PIPE)/reports doc/images
+	$(OPENROAD) -log $(PIPE)/logs/6_final.log flow/srh_pipe/final.tcl
+	convert $(PIPE)/6_final.png -colors 16 PNG8:doc/images/srh_pipe_route.png \
+		|| cp $(PIPE)/6_final.png doc/images/srh_pipe_route.png
+
+pipe-gds: pipe-final
+	$(STAMP) $(PIPE)/6_final_gds.stamp --output $(PIPE)/6_final.gds \
+		--input $(PIPE)/6_final.def --input flow/srh_pipe/gds.py \
+		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-gds-steps
+
+pipe-gds-steps:
+	$$PYTHON_EXE flow/srh_pipe/gds.py $(PIPE)/6_final.def $(PIPE)/6_final.gds \
+		> $(PIPE)/logs/6_final_gds.log 2>&1 || { tail $(PIPE)/logs/6_final_gds.log; exit 1; }
+	tail -2 $(PIPE)/logs/6_final_gds.log
+
+PIPE_VIEWS = $(PIPE)/views/srh_pipe.lef $(PIPE)/views/srh_pipe.v \
+	$(addprefix $(PIPE)/views/srh_pipe_,SS.lib TT.lib FF.lib SS.spef TT.spef FF.spef func.sdc shift.sdc)
+
+pipe-views: pipe-final
+	$(STAMP) $(PIPE)/views.stamp $(addprefix --output ,$(PIPE_VIEWS)) \
+		--input $(PIPE)/6_final.odb --input $(PIPE)/6_final.v \
+		$(addprefix --input ,$(PIPE_SDC) constraints/srh_pipe_views.sdc $(PIPE_CORNERS)) \
+		--input flow/srh_pipe/views.tcl \
+		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-views-steps
+
+pipe-views-steps:
+	@mkdir -p $(PIPE)/logs $(PIPE)/views
+	PIPE_VIEW=lef $(OPENROAD) -log $(PIPE)/logs/views_lef.log flow/srh_pipe/views.tcl
+	for corner in SS TT FF; do \
+		for step in report model; do \
+			PIPE_VIEW=$$corner PIPE_STEP=$$step \
+				$(OPENROAD) -log $(PIPE)/logs/views_$${corner}_$$step.log flow/srh_pipe/views.tcl || exit 1; \
+		done; \
+	done
+	cp $(PIPE)/6_final.v $(PIPE)/views/srh_pipe.v
+	cp constraints/srh_pipe_func.sdc $(PIPE)/views/srh_pipe_func.sdc
+	cp constraints/srh_pipe_shift.sdc $(PIPE)/views/srh_pipe_shift.sdc
+
+# Whole sign-off of the pipe, several hours
+pipe-signoff: pipe-gds
+	signoff run signoff/srh_pipe.toml -j $(THREADS) --out build/signoff/srh_pipe
+
 # srh_slice
 include flow/srh_slice/top.mk
 
@@ -78,13 +151,3 @@ include flow/srh_slice/top.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
-
-pipe-cts: pipe-place
-	$(STAMP) $(PIPE)/4_cts.stamp --output $(PIPE)/4_cts.odb \
-		--input $(PIPE)/3_place.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_CORNERS)) \
-		--input flow/srh_pipe/cts.tcl --input flow/srh_pipe/sram_clock.tcl \
-		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-cts-steps
-
-pipe-cts-steps:
-	@mkdir -p $(PIPE)/logs $(PIPE)/reports
-	$(OPENROAD) -log $(PIPE)/logs/4_cts.log flow/srh_pipe/cts.tcl

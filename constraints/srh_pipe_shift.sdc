@@ -28,10 +28,20 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival shift_clk]
 
+# Scan chains
+# Chain c shifts from scan_in[c] through about 980 flops to scan_out[c]
+# (Cremona-SRH interface, Scan chains), with 3 ns of the shift cycle outside.
+set_input_delay {*}$shift -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$shift -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$shift -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift -min 0 [get_ports {scan_out[*]}]
+
 # Every other port, 3 ns each way
 set data_inputs [get_ports {hdr_valid hdr_data[*] hdr_meta[*] lst_valid lst_list[*]
-  tw_valid tw_addr[*] tw_data[*] rst_n scan_in[*]}]
+  tw_valid tw_addr[*] tw_data[*] rst_n}]
+set data_outputs [get_ports {hdr_ready rw_valid rw_data[*] rw_len[*] rw_strip[*] rw_status[*]
+  rw_adj[*] req_valid req_list req_policy[*]}]
 set_input_delay {*}$shift -max 3000 $data_inputs
 set_input_delay {*}$shift -min 0 $data_inputs
-set_output_delay {*}$shift -max 3000 [all_outputs]
-set_output_delay {*}$shift -min 0 [all_outputs]
+set_output_delay {*}$shift -max 3000 $data_outputs
+set_output_delay {*}$shift -min 0 $data_outputs

@@ -10,7 +10,7 @@ The last column says whether that test or run has passed yet. The bench
 runs passed under ``signoff run --only bench`` at the pipe level on commit
 f020a79 and at the slice level on commit b12ff66. "Partly" means that part of the coverage has run. DR-3 has passed
 its bench run, and the gate-level runs from random starts are still to
-come. DR-5 has passed at placement (worst list-return slack +315.5 ps with
+come. DR-5 has passed at placement (worst list-return slack +335 ps with
 M4 capacitance x 1.12, north-band M4 use at most 44% of tracks and M6 at
 most 39% in the placement's route estimate), and waits for global routing.
 DR-10 is held by the top floorplan check, and the routed top is still to

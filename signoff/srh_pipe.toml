@@ -3,7 +3,8 @@ design = "designs/srh_pipe.json"
 
 [files]
 synth = "build/srh_pipe/1_synth.v"
-odb = "build/srh_pipe/3_place.odb"
+odb = "build/srh_pipe/6_final.odb"
+gds = "build/srh_pipe/6_final.gds"
 
 # Modes
 [[mode]]

@@ -109,12 +109,16 @@ proc report_setup {stage} {
     -fields {fanout cap slew} -digits 1 >> [report_file $stage timing]
 }
 
-# Global route estimate, on the database in memory only
-proc report_congestion {stage} {
+# Global route and its congestion table; the placement stages route with
+# -allow_congestion as an estimate, which stays on the database in memory only
+proc report_congestion {stage {route_options -allow_congestion}} {
   utl::teeStringBegin
-  global_route -allow_congestion -verbose \
-    -congestion_report_file [report_file $stage congestion_markers]
+  set failed [catch {global_route {*}$route_options -verbose \
+    -congestion_report_file [report_file $stage congestion_markers]} result]
   set log [utl::teeStringEnd]
+  if {$failed} {
+    error "global_route: $result"
+  }
   set final [string range $log [string first "Final congestion report" $log] end]
   set lines [regexp -all -line -inline {^(?:Layer|M[0-9]|Total)\s.*$} $final]
   set text [join $lines \n]

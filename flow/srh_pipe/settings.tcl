@@ -5,6 +5,7 @@ set build build/srh_pipe
 set block_macros {fakeram_256x64}
 set func_sdc constraints/srh_pipe_func.sdc
 set flow_sdc constraints/srh_pipe_flow.sdc
+set views_sdc constraints/srh_pipe_views.sdc
 
 # Outline, on the top's grid of 1.728 by 8.64 (see flow/srh_pipe/README.md)
 set die_width 84.672
@@ -78,3 +79,13 @@ set sram_clock_offset 2.5
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
+
+# Routing: each layer's global route capacity kept back for the detailed
+# router, and the slack floors (ps) below which detailed routing is not started
+set route_layer_adjustment 0.25
+set route_setup_floor -20
+set route_hold_floor -5
+set route_iterations 64
+
+# Fill, every row to the taps
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -26,21 +26,21 @@ ideal clocks, so no figure here stands for the final layout yet.
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, pipe | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup WNS +85.2 ps after placement, ideal clocks | `make pipe-place`, commit 13a33c3 |
-| Core clock at SS, top | as above | setup WNS +108.0 ps after placement, ideal clocks, pipe timing model from its placement | `make top-place` |
-| List return and requests with M4 capacitance x 1.12 | positive slack | worst +315.5 ps (list return to pipe 3) | `make top-place`, report `3_place_buses.txt` |
+| Core clock at SS, top | as above | setup WNS +18.0 ps with global-route parasitics (+68.7 ps with placement parasitics) after placement, ideal clocks, pipe timing model from its placement | `make top-place`, commit dadc7e6, record `runs/srh_slice_place_scan_out.rst` |
+| List return and requests with M4 capacitance x 1.12 | positive slack | worst +335 ps (list return to pipe 3), global-route parasitics | `make top-place`, commit 4a94e6a, report `3_place_buses.txt` |
 | Throughput | one header per cycle per pipe | 1000 headers per 1000 cycles, worst pipe | signoff bench, workload run, commits f020a79 (pipe) and b12ff66 (slice) |
 | Encapsulation | one list per cycle per slice | 1000 lists per 1000 cycles | same run |
 | Latency, uncontended | at most 13 cycles | 9 cycles | same run |
 | Hold at SS and FF | 10 ps uncertainty | not measured yet (no clock tree) | |
 | Clock insertion | at most 595 ps | not measured yet | |
 | Clock skew | at most 100 ps | not measured yet | |
-| SLVT share | at most 25% of cells | pipe 1.6%, top 6.4% after placement | placement reports |
+| SLVT share | at most 25% of cells | pipe 1.6%, top 6.4%, slice 2.4% after placement (before the top's scan repeaters) | `scripts/slvt_share.py` on the placed databases, commit 4a94e6a |
 | Pipe utilization | 52% final | 47.6% after placement (tree and repair still to add) | `make pipe-place` |
 | Pipe outline | 1:1.6 | 84.672 x 129.6 um (1:1.53, the nearest on the 8.64 um row grid) | `make pipe-floorplan` |
 | Top outline | about 2.5:1 | 426.816 x 172.8 um (2.47:1) | `make top-floorplan` |
 | Channels between pipes | at most 12 um | 3.456 um | `make top-floorplan` |
 | Static IR drop | 2.5% per rail (0.3% pipe, 2.2% top) | not measured yet | |
-| Cells, all levels | about 108,000 placed | 100,949 (4 x 21,623 pipe + 14,457 top, taps included) | placement reports |
+| Cells, all levels | about 108,000 placed | 100,990 (4 x 21,623 pipe + 14,498 top, taps included) | placement reports, commits 13a33c3 and 4a94e6a |
 
 ## State
 

@@ -83,9 +83,11 @@ set hold_buffer_percent 40
 # Routing: each layer's global route capacity kept back for the detailed
 # router, and the slack floors (ps) below which detailed routing is not started
 set route_layer_adjustment 0.25
+set route_setup_margin 30
 set route_setup_floor -20
 set route_hold_floor -5
 set route_iterations 64
 
 # Fill, every row to the taps
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

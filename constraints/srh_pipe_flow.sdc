@@ -1,0 +1,18 @@
+# srh_pipe, the layout flow's constraints: functional mode with the test inputs free
+
+source constraints/srh_pipe_func.sdc
+
+# Test inputs
+# Sign-off holds scan_en and scan_mode in each mode, but the flow frees them.
+# Repair skips a net held by case analysis, so scan_en would reach its 7,840
+# pins unbuffered, and OpenSTA passes no clock through a gate whose SE is held
+# at 1, so the shift paths behind the gates would get no hold repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -max 550 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+
+# Multicycle: both change only between shift and capture, with the clock
+# at the shift period (10 ns), so they get ten core cycles for setup and keep
+# the hold check of the launching edge.
+set_multicycle_path 10 -setup -from [get_ports {scan_en scan_mode}]
+set_multicycle_path 9 -hold -from [get_ports {scan_en scan_mode}]

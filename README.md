@@ -14,9 +14,11 @@ register-ring node that writes every table.
 ![The placed slice: four pipes in a row, SRAM columns at the west edge](doc/images/srh_slice_place.png)
 
 The design is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow through placement of both levels are in place. The
-clock tree, routing, GDS, hand-off views and the first whole sign-off run
-are the next work.
+constraints and the flow through placement of both levels are in place,
+and the pipe has been taken through scan stitching, its clock tree and
+routing to a GDS. The pipe's whole sign-off run, the top's tree and
+routing, and the kit update's ECO are the next work. The figures below are
+from commit af92ba5 and earlier, as each row says.
 
 ## Targets and results
 
@@ -31,11 +33,14 @@ ideal clocks, so no figure here stands for the final layout yet.
 | Throughput | one header per cycle per pipe | 1000 headers per 1000 cycles, worst pipe | signoff bench, workload run, commits f020a79 (pipe) and b12ff66 (slice) |
 | Encapsulation | one list per cycle per slice | 1000 lists per 1000 cycles | same run |
 | Latency, uncontended | at most 13 cycles | 9 cycles | same run |
-| Hold at SS and FF | 10 ps uncertainty | not measured yet (no clock tree) | |
-| Clock insertion | at most 595 ps | not measured yet | |
-| Clock skew | at most 100 ps | not measured yet | |
+| Core clock at SS, routed pipe | as above | setup WNS -21.8 ps, TNS -317.6 ps (25 endpoints), extracted parasitics, flow's own report, not yet sign-off | `make pipe-final`, commit af92ba5 |
+| Hold at SS and FF, routed pipe | 10 ps uncertainty | +25.8 ps at SS, +1.8 ps at FF, flow's own report | same run |
+| Pipe clock tree | 270 ps insertion and 30 ps skew inside the pipe (plan) | insertion 227 to 265 ps (mean 242) at SS, skew 38.0 ps, over its 30 ps share | same run |
+| Router DRC, pipe | none | 0 markers after detailed routing | same run |
+| Clock insertion, flat from the top's port | at most 595 ps | not measured yet (top tree not built) | |
+| Clock skew, flat | at most 100 ps | not measured yet | |
 | SLVT share | at most 25% of cells | pipe 1.6%, top 6.4%, slice 2.4% after placement (before the top's scan repeaters) | `scripts/slvt_share.py` on the placed databases, commit 4a94e6a |
-| Pipe utilization | 52% final | 47.6% after placement (tree and repair still to add) | `make pipe-place` |
+| Pipe utilization | 52% final | 52.3% routed (47.6% after placement) | `make pipe-final`, commit af92ba5 |
 | Pipe outline | 1:1.6 | 84.672 x 129.6 um (1:1.53, the nearest on the 8.64 um row grid) | `make pipe-floorplan` |
 | Top outline | about 2.5:1 | 426.816 x 172.8 um (2.47:1) | `make top-floorplan` |
 | Channels between pipes | at most 12 um | 3.456 um | `make top-floorplan` |
@@ -51,10 +56,16 @@ Closed:
 - The Python reference model and the generated cases in `tests/cases/`.
 - The self-checking testbench (ten runs), which passes under `signoff` at
   the pipe level, with coverage and mutants passing there.
-- Synthesis, floorplan, grid, scan-flop swap and placement of both levels.
+- Synthesis, floorplan, grid, scan-flop swap, stitching and placement of
+  both levels, and the pipe's clock tree, routing and GDS
+  (`doc/images/srh_pipe_route.png`).
 
 Open:
-- Scan stitching, clock trees, routing, GDS and hand-off views.
+- The routed pipe misses setup by 21.8 ps at SS on 25 endpoints in the
+  flow's own extracted timing, its internal skew (38 ps) is over its 30 ps
+  share, and 30 pins are over the slew limit at FF.
+- The top's clock tree, routing, GDS and views, rebuilt on the stitched
+  pipe.
 - The whole `signoff run` at both levels. The open items are listed in
   `signoff/pending` as they become known.
 - The kit update and its ECO.

@@ -69,6 +69,9 @@ Open:
 - The whole `signoff run` at both levels. The open items are listed in
   `signoff/pending` as they become known.
 - The kit update and its ECO.
+- The locked planned sizes (48,000 cells per pipe, 24,000 for the top) are
+  twice the specification's estimates. Nothing fails on them, and the row
+  `locked_cells` in `signoff/pending` keeps the point open.
 
 ## Using it
 

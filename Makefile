@@ -59,6 +59,7 @@ pipe-place: pipe-floorplan
 		--input $(PIPE)/2_floorplan.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_COMMON)) \
 		--input flow/srh_pipe/place_global.tcl --input flow/srh_pipe/scan_stitch.tcl \
 		--input flow/srh_pipe/place.tcl --input flow/srh_pipe/port_buffers.tcl \
+		--input flow/common/fanout_tree.tcl \
 		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-place-steps
 
 pipe-place-steps:

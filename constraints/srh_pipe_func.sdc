@@ -54,9 +54,12 @@ set_output_delay {*}$core -min 0 $rw_outputs
 # A BUFx4 stage with 80 um of M4 takes about 90 ps at SS, so the register's
 # clock to output (60 ps), four repeated stages (360 ps) and 130 ps for skew
 # and detours make 550 ps.
+# The minimum is the fastest top register's clock to output at FF (LVT flop,
+# 26 ps into the smallest load, 24.7 ps with the early derate), taken as 20 ps.
+# Top sign-off checks it at the pipe pins through the timing model.
 set top_inputs [get_ports {lst_valid lst_list[*] tw_valid tw_addr[*] tw_data[*] rst_n}]
 set_input_delay {*}$core -max 550 $top_inputs
-set_input_delay {*}$core -min 0 $top_inputs
+set_input_delay {*}$core -min 20 $top_inputs
 
 # List requests to the top (north edge)
 # Four repeated stages to the fetch arbiter (360 ps), its register's setup

@@ -66,6 +66,12 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[34]}]
 set_output_delay {*}$ring -max 400 [get_ports {scan_out[34]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[34]}]
 
+# False path: in this mode scan_en is held at 0, so no scan input is ever
+# selected. The equivalence check of this netlist against the RTL, which has
+# no function on scan_in, runs with scan_en at 0 and shows that no register
+# depends on a scan input. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Pipe outputs without arcs
 # Case analysis: each pipe drives the low three bits of rw_len and rw_strip
 # (whole 8-byte units) from tie cells. Its timing model has no arcs for these

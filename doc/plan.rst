@@ -297,10 +297,17 @@ estimate (DR-11), so the planned top size stands.
 cells with three containers, and two containers would remove 256 bits from
 every list return register, list stage and store bank, which takes it
 further from the plan. The pipe outline was set from the synthesized area
-(see "srh_pipe physical flow", Outline): 84.672 x 129.6
-um, the nearest size on the 1.728 um and 8.64 um grid to 52% final
-utilization at 1:1.6. It comes out at 1:1.53, because the next row step
-(138.24 um) gives 1:1.63 and a lower utilization.
+(see "srh_pipe physical flow", Outline). The first outline, 84.672 x
+129.6 um, kept both sides on the 1.728 um and 8.64 um grid and came out at
+1:1.53. Only the pipes' origins need the 8.64 um grid, so the height is now
+any even number of rows: 82.944 x 132.84 um (48 columns of 1.728 um by 492
+rows) is 1:1.602 and 11,018 um², with the frozen design's final cell area
+at about 52%.
+
+The sign-off limits give each level a ``cells`` figure of 48,000 for the
+pipe and 24,000 for the top. These are ceilings for the size check, set at
+twice each level's estimate because synthesis settings alone move the count
+by about half. The estimates are the ones in the table above.
 
 RTL freeze
 ----------

@@ -63,6 +63,14 @@ scheme = "qualified"
 from = ["u_ring.held_target", "u_ring.held_index", "u_ring.held_data"]
 reason = "loaded only when a frame is accepted and unchanged while req or ack is high; the core copies it once, enabled by the synchronized req"
 
+# Scan inputs of the pipes in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_pipe*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so no pipe selects a scan input; the functional SDC gives these ports a setup false path, and the equivalence check with scan_en held at 0 shows that no register depends on scan_in"
+
 # Scan flops are swapped in after the floorplan and the top's chains stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }

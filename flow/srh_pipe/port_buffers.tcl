@@ -1,7 +1,9 @@
-# Port buffers where a port meets logic
+# Port buffers on every data port
 
-# A port whose net reaches only buffers, inverters and flops keeps it, which
-# holds every data bit. The rest get one buffer beside the pin.
+# Each input and output gets one buffer beside its pin, so the top drives a
+# single known load and hold cells go behind the buffer, not on the top's net.
+# The clock and a port whose net already reaches only buffers (the root of the
+# scan_en tree) are left alone.
 set block [ord::get_db_block]
 set buffered {}
 foreach bterm [$block getBTerms] {
@@ -9,13 +11,17 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND CLOCK} || $net eq "NULL" || [$bterm getName] eq "clk"} {
     continue
   }
-  set meets_logic 0
-  foreach iterm [$net getITerms] {
-    if {[cell_class [[$iterm getInst] getMaster]] in {logic clock_gate latch macro}} {
-      set meets_logic 1
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set tree_root 1
+  foreach iterm $loads {
+    if {[cell_class [[$iterm getInst] getMaster]] ne "buffer"} {
+      set tree_root 0
     }
   }
-  if {!$meets_logic} {
+  if {$tree_root} {
     continue
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -25,4 +31,4 @@ foreach bterm [$block getBTerms] {
     -buffer_name "port_[string map {[ _ ] {}} [$bterm getName]]"
   lappend buffered [$bterm getName]
 }
-puts "port buffers: [llength $buffered] of $port_buffer, on [join $buffered {, }]"
+puts "port buffers: [llength $buffered] of $port_buffer"

@@ -8,8 +8,8 @@ set flow_sdc constraints/srh_pipe_flow.sdc
 set views_sdc constraints/srh_pipe_views.sdc
 
 # Outline, on the top's grid of 1.728 by 8.64 (see flow/srh_pipe/README.md)
-set die_width 84.672
-set die_height 129.6
+set die_width 82.944
+set die_height 132.84
 set core_margin_y 0.54
 set site asap7sc7p5t
 set target_utilization 0.52
@@ -92,6 +92,10 @@ set route_slew_margin 30
 set route_setup_floor -20
 set route_hold_floor -5
 set route_iterations 64
+
+# Timing model pin limits (ps, fF)
+set model_input_slew 150
+set model_output_load 160
 
 # Fill, every row to the taps
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -37,3 +37,29 @@ read_spef $build/views/${design}_$view.spef
 set ::clock_tree_built 1
 read_constraints $views_sdc
 write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib
+
+# Pin limits, which write_timing_model leaves out. The inputs carry the slew
+# at which the model was written, and the outputs the port buffer's load limit
+# less 24 fF for its own wire inside the pipe.
+set model $build/views/${design}_$view.lib
+set file [open $model]
+set lines [split [read $file] "\n"]
+close $file
+set limited {}
+set pin ""
+foreach line $lines {
+  lappend limited $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {$pin ne "" && [regexp {^(\s*)direction : (input|output);} $line -> indent direction]} {
+    if {$direction eq "input" && $pin ne "clk"} {
+      lappend limited "${indent}max_transition : $model_input_slew;"
+    } elseif {$direction eq "output"} {
+      lappend limited "${indent}max_capacitance : $model_output_load;"
+    }
+    set pin ""
+  }
+}
+set file [open $model w]
+puts -nonewline $file [join $limited "\n"]
+close $file

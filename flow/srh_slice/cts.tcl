@@ -13,7 +13,7 @@ source flow/srh_slice/clock_report.tcl
 
 read_db $build/3_place.odb
 setup_design
-read_constraints $func_sdc
+read_constraints $flow_sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_wire_rc -clock -layer M5

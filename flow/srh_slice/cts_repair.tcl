@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints $flow_sdc
 estimate_parasitics -placement
 report_stage 4_1_cts
 report_corner_slack 4_1_cts {slow fast}

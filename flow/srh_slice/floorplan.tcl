@@ -41,7 +41,7 @@ set pipe_top [expr {$pipe_y + $pipe_height}]
 
 # Outline
 set die_width [snap_up [expr {$pipe_x + 3 * $pipe_pitch + $pipe_width + $east_gap + $core_margin_x}] $grid_x]
-set die_height [snap_up [expr {$pipe_top + $north_band + $core_margin_y}] $grid_y]
+set die_height [snap_up [expr {$pipe_top + $north_band + $core_margin_y}] $die_step_y]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y \

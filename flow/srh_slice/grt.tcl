@@ -10,7 +10,7 @@ source flow/srh_slice/clock_report.tcl
 read_db $build/4_cts.odb
 setup_design
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints $flow_sdc
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 
 # Global route, which stops on any overflow

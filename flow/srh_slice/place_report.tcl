@@ -6,7 +6,7 @@ source flow/srh_slice/report.tcl
 
 read_db $build/3_place.odb
 setup_design
-read_constraints $func_sdc
+read_constraints $flow_sdc
 
 # Picture of the placed top, rendered off screen
 set ::env(QT_QPA_PLATFORM) offscreen

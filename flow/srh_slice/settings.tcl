@@ -6,6 +6,7 @@ set views $build/views
 set threads 4
 set route_threads 12
 set func_sdc constraints/srh_slice_func.sdc
+set flow_sdc constraints/srh_slice_flow.sdc
 
 # Hardened pipe, read-only from its own build
 set pipe_master srh_pipe
@@ -27,6 +28,7 @@ set core_margin_y 2.16
 set south_band 6.0
 set north_band 32.0
 set east_gap 1.0
+set die_step_y 0.54
 set pipe_channel 4.1
 set pipe_halo_y 0.54
 
@@ -41,7 +43,7 @@ set sram_step_y 4.32
 set sram_step_x 0.432
 set sram_column_gap 5.9
 set sram_halo_y 1.08
-set west_logic_width 8.0
+set west_logic_width 15.0
 
 # Routing
 set min_routing_layer M2
@@ -99,6 +101,10 @@ set port_buffer BUFx4_ASAP7_75t_L
 # 210 ps pipe pin, so their repeaters are SLVT.
 set scan_repeater BUFx6f_ASAP7_75t_SL
 set scan_repeater_step 70
+
+# Trees of scan_en and scan_mode
+set test_enable_buffer BUFx4f_ASAP7_75t_R
+set test_enable_fanout 32
 
 # Timing of the top buses with the kit update's heavier M4
 set m4_cap_scale 1.12

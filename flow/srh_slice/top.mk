@@ -13,7 +13,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_THREADS)
 	WORK_HOME=$(abspath $(TOP)/orfs)
 TOP_RESULTS = $(abspath $(TOP)/orfs)/results/asap7/srh_slice/base
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_SDC = constraints/srh_slice_func.sdc constraints/srh_slice_shift.sdc
+TOP_SDC = constraints/srh_slice_func.sdc constraints/srh_slice_shift.sdc constraints/srh_slice_flow.sdc
 TOP_COMMON = flow/srh_slice/settings.tcl flow/srh_slice/init.tcl flow/srh_slice/report.tcl \
 	flow/srh_pipe/report.tcl
 TOP_LATE = $(TOP_COMMON) flow/srh_slice/settings_cts.tcl flow/srh_slice/clock_report.tcl
@@ -77,7 +77,7 @@ top-place: top-floorplan
 		--output $(TOP)/reports/3_place_buses.txt --output doc/images/srh_slice_place.png \
 		--input $(TOP)/2_floorplan.odb $(addprefix --input ,$(TOP_SDC) $(TOP_COMMON)) \
 		--input flow/srh_slice/place.tcl --input flow/srh_slice/scan_stitch.tcl \
-		--input flow/srh_slice/scan_repeaters.tcl \
+		--input flow/srh_slice/scan_repeaters.tcl --input flow/common/fanout_tree.tcl \
 		--input flow/srh_slice/place_report.tcl \
 		--value '$(FLOW_HOME)' --value '$(ASAP7_DONT_USE)' -- $(TOP_MAKE) top-place-steps
 

@@ -1,0 +1,17 @@
+# srh_slice, the layout flow's constraints: functional mode with the test inputs free
+
+source constraints/srh_slice_func.sdc
+
+# Test inputs
+# Sign-off holds scan_en and scan_mode in each mode, but the flow frees them,
+# because repair skips a net under case analysis and scan_en reaches every
+# scan flop of the top and the four pipes.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -max 550 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+
+# Multicycle: both change only between shift and capture, with the clocks at
+# the shift period (10 ns), so they get ten core cycles for setup and keep the
+# hold check of the launching edge.
+set_multicycle_path 10 -setup -from [get_ports {scan_en scan_mode}]
+set_multicycle_path 9 -hold -from [get_ports {scan_en scan_mode}]

@@ -36,13 +36,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Pipes: their M6 straps are their supply pins, met by our M7 straps.
 define_pdn_grid -name pipe -macro -cells $pipe_master -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  -halo [list $macro_halo_x $macro_grid_halo_y $macro_halo_x $macro_grid_halo_y]
 add_pdn_connect -grid pipe -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # SRAMs: their supply pins are M4 bars across the macro, so M5 and M6 straps
 # over each one carry them up to the M7 straps.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  -halo [list $macro_halo_x $macro_grid_halo_y $macro_halo_x $macro_grid_halo_y]
 add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch \
   -offset $sram_m5_offset -spacing $sram_m5_spacing
 add_pdn_stripe -grid sram -layer M6 -width $sram_m6_width -pitch $sram_m6_pitch \
@@ -52,3 +52,63 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
+
+# Rails and their via stacks up to M7. Stacks repeat every M7 pitch along a
+# rail, so a longer stretch without one (or a rail with none) is a rail that a
+# macro grid's halo has cut off.
+proc check_rail_stacks {limit} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $limit]
+  set faults {}
+  foreach name {VDD VSS} {
+    set rails {}
+    set bottoms [dict create]
+    set tops [dict create]
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {![$box isVia]} {
+          if {[$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] eq "M2"} {
+            lappend rails [list [$box xMin] [$box xMax] $y]
+          }
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers "[[$via getBottomLayer] getName][[$via getTopLayer] getName]"
+        if {$layers eq "M2M3"} {
+          dict lappend bottoms $y $x
+        } elseif {$layers eq "M6M7"} {
+          dict set tops $x,$y 1
+        }
+      }
+    }
+    foreach rail $rails {
+      lassign $rail west east y
+      set points [list $west]
+      if {[dict exists $bottoms $y]} {
+        foreach x [lsort -integer [dict get $bottoms $y]] {
+          if {$x >= $west && $x <= $east && [dict exists $tops $x,$y]} {
+            lappend points $x
+          }
+        }
+      }
+      lappend points $east
+      set stacks [expr {[llength $points] - 2}]
+      foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        if {$stacks == 0 || $b - $a > $reach} {
+          lappend faults [format "%s rail at y %.3f: %d stacks, none over x %.3f..%.3f um" $name \
+            [ord::dbu_to_microns $y] $stacks [ord::dbu_to_microns $a] [ord::dbu_to_microns $b]]
+          break
+        }
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] rails without a via stack to M7 within $limit um:\n[join $faults \n]"
+  }
+}
+check_rail_stacks [expr {2 * $m7_pitch}]

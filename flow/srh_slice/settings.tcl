@@ -77,6 +77,10 @@ set sram_m6_pitch 5.4
 set sram_m6_offset 0.513
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
+# The macro grids' halo above and below is a row thinner than the rows' cut
+# (macro_halo_y). A rail on the halo's edge gets no via stack, and the first row
+# above the pipes then drew its VSS along 350 um of rail (34% drop in sign-off).
+set macro_grid_halo_y 0.27
 # The platform gives M8 and M9 no resistance, so these are the extraction rules' values
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3

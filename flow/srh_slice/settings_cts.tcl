@@ -27,6 +27,9 @@ set hold_buffer_percent 40
 # routing is not started below the slack floors (ps).
 set route_layer_adjustment 0.25
 set route_setup_margin 30
+# Extraction took 7.4 ps of hold from the global-route estimate on the
+# first routed top, so hold is repaired to 20 ps there.
+set route_hold_margin 20
 set route_slew_margin 30
 set route_setup_floor -20
 set route_hold_floor -5

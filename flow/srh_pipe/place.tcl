@@ -11,9 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
 
-# Port buffers, electrical repair and legal placement
-source flow/srh_pipe/port_buffers.tcl
-estimate_parasitics -placement
+# Electrical repair and legal placement
 repair_design
 detailed_placement
 optimize_mirroring

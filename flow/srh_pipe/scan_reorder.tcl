@@ -76,8 +76,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     error "scan reorder: chain $chain lost flops"
   }
 
-  # Restitch, and move the scan_out buffer to the new last flop
+  # Restitch behind the scan_in port buffer, and move the scan_out buffer to
+  # the new last flop
   set previous [$block findNet "scan_in\[$chain\]"]
+  set in_buffer [$block findInst "port_scan_in_$chain"]
+  if {$in_buffer ne "NULL"} {
+    set previous [[$in_buffer findITerm Y] getNet]
+  }
   set wire 0
   set last {}
   foreach flop $order {

@@ -18,20 +18,9 @@ estimate_parasitics -placement
 write_db $build/3_1_place_gp.odb
 report_stage 3_1_place_gp
 
-# Port buffers. buffer_ports leaves out the inputs under case analysis.
+# Port buffers. scan_en and scan_mode are free in the flow's SDC, so repair
+# buffers their nets like any other.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach port {scan_en scan_mode} {
-  insert_buffer -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] \
-    -buffer_cell $port_buffer -buffer_name ${port}_buffer
-}
-
-# Test enable trees behind the port buffers
-source flow/common/fanout_tree.tcl
-foreach port {scan_en scan_mode} {
-  set net [[[ord::get_db_block] findInst ${port}_buffer] findITerm Y]
-  set added [fanout_tree [$net getNet] [[ord::get_db] findMaster $test_enable_buffer] $test_enable_fanout]
-  puts "$port: $added buffers of $test_enable_buffer, at most $test_enable_fanout loads each"
-}
 
 # Electrical repair and legal placement
 repair_design

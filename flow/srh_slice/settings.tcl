@@ -106,10 +106,6 @@ set port_buffer BUFx4_ASAP7_75t_L
 set scan_repeater BUFx6f_ASAP7_75t_SL
 set scan_repeater_step 70
 
-# Trees of scan_en and scan_mode
-set test_enable_buffer BUFx4f_ASAP7_75t_R
-set test_enable_fanout 32
-
 # Timing of the top buses with the kit update's heavier M4
 set m4_cap_scale 1.12
 

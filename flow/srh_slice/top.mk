@@ -77,7 +77,7 @@ top-place: top-floorplan
 		--output $(TOP)/reports/3_place_buses.txt --output doc/images/srh_slice_place.png \
 		--input $(TOP)/2_floorplan.odb $(addprefix --input ,$(TOP_SDC) $(TOP_COMMON)) \
 		--input flow/srh_slice/place.tcl --input flow/srh_slice/scan_stitch.tcl \
-		--input flow/srh_slice/scan_repeaters.tcl --input flow/common/fanout_tree.tcl \
+		--input flow/srh_slice/scan_repeaters.tcl \
 		--input flow/srh_slice/place_report.tcl \
 		--value '$(FLOW_HOME)' --value '$(ASAP7_DONT_USE)' -- $(TOP_MAKE) top-place-steps
 

@@ -17,8 +17,8 @@ Script                               Checks                                     
 ``scripts/clock_tree.py``            Flat clock insertion and skew at every flop and SRAM     595 ps insertion, 100 ps skew
 ``scripts/clock_slew.py``            Clock-path slew, where an SDC sets a limit               The SDC's limit
 ``scripts/slvt_share.py``            SLVT share of the cells of each level and of the slice   25%
-``scripts/check_final_floorplan.py`` Pipe utilization, both outlines, the pipe channels       52%, 1:1.6, 2.44:1, 12 um
-``scripts/bus_m4.py``                List return and requests with M4 capacitance x 1.12      No negative slack
+``scripts/check_final_floorplan.py`` Outlines, die areas, pipe utilization, pipe places       Given in its section
+``scripts/bus_m4.py``                Flat list return and requests, M4 capacitance x 1.12     No negative slack
 ``scripts/scan_flush.py``            Every scan chain shifts by exactly its length            Exact
 ``scripts/reset_x_check.py``         No control output of ``srh_slice`` is unknown after      None unknown
                                      both resets
@@ -123,55 +123,87 @@ specification's limit) for the pipe, for the top's own cells or for the
 slice as a whole. It also fails on an instance of a master that is neither
 an ASAP7 cell, a memory, nor one of the blocks given.
 
-Utilization, outlines and channels
-----------------------------------
+Outlines, utilization and pipe places
+-------------------------------------
 
 ``check_final_floorplan.py`` runs under ``openroad -python`` on a final
-database of either level. It tells the top by its pipe instances.
+database of either level. It tells the top by its pipe instances. The
+limits are those of the Cremona-SRH design plan (Floorplan and Sizes).
 
 ============== ============================================================= =================================
 Figure         Measured as                                                   Held to
 ============== ============================================================= =================================
+Pipe outline   Die height over die width                                     1.584 to 1.616 (1:1.6 within 1%)
+Pipe area      Die width times die height                                    At most 11,200 um²
 Utilization    Standard cells with taps, and macros, over the core; fill     52% within 1 point (pipe)
                and decap left out
-Outline        Die height against the planned ratio to the die width         Within one row, 8.64 um
+Top outline    Die width over die height                                     2.4 to 2.6
+Top area       Die width times die height                                    At most 76,500 um²
+Pipe origins   Each pipe's origin from the die origin                        On the 1.728 um (x) by 8.64 um (y)
+                                                                             grid
 Channels       Gap between the outlines of neighbouring pipes                Over 0 and at most 12 um
 ============== ============================================================= =================================
 
-The tolerances follow from the grid of the Cremona-SRH design plan (Floorplan
-and Sizes). Heights come in rows of 8.64 um and widths in columns of
-1.728 um, so a planned ratio can only be met to within one row of height.
-The pipe shows this at its outline of 84.672 x 129.6 um, which is 5.9 um
-short of the 135.5 um that 1:1.6 asks for, because the next row (138.24 um)
-gives a lower utilization. The top's planned 2.44:1 is held the same way.
-The outline is fixed before the tree and repair add their cells, and one
-column changes the pipe's utilization by about one point, so the pipe is
-held to 52% within one point.
+Only the pipe origins need the 8.64 um grid, because that is what puts every
+copy's pins and straps on the top's tracks. The pipe's own height steps by
+two placement rows (0.54 um), so it can meet 1:1.6 closely. For example,
+82.944 x 132.84 um gives 1:1.602 and 11,018 um², inside both pipe limits.
+The outline is fixed before the tree and repair add their cells, so the
+utilization is held to 52% within one point rather than exactly.
 
-``--fault`` grows the pipe's die by two rows, or moves pipe 3 of the top
-10 um east, in memory, and the check must then fail.
+``--fault`` grows the pipe's die by 17.28 um, or moves pipe 3 of the top
+10 um east, in memory, and the check must then fail. Both faults fail on a
+correct outline as well. The taller pipe goes over 1:1.616 and over
+11,200 um², and the moved pipe leaves a 13.456 um channel with its origin
+off the grid.
+
+The placement checks of each level (``scripts/check_floorplan.py`` for the
+pipe and ``scripts/check_top_floorplan.py`` for the top) hold the placed
+databases to the same outline and area limits, and the top's one to the same
+origin grid. The pipe's one also holds the die width to the 1.728 um grid
+and the height to those steps of two rows.
 
 List return and requests with the heavier M4
 --------------------------------------------
 
 The kit update raises M1 to M5 capacitance by 12%, and the north band's
-east-west buses run on M4 and M6. ``bus_m4.py`` times the paths through the
-``lst_`` and ``req_`` pins of each pipe in the top's own session in
-openroad, with the pipe as its Liberty model at SS. On a routed database it
-extracts the top twice: with the kit's rules, and with a copy of the rules
-in which every capacitance row of M4 (over, under, between and diagonal) is
-scaled by 1.12. On a placed database it estimates the wires from a global
-route, once with the platform's M4 capacitance and once with it scaled by
-``set_layer_rc``, as ``flow/srh_slice/place_report.tcl`` does at placement.
-Clocks are propagated once the tree's buffers (``clkbuf*``) are in the
-database, and ideal before. The scaled rules were tried on the routed pipe,
-whose extracted wire capacitance rose from 32.61 pF to 33.19 pF (1.8%, about
-12% of the M4 share).
+east-west buses run on M4 and M6. The list return and the requests must
+keep positive slack with M4 capacitance x 1.12. ``bus_m4.py`` checks this on
+the flat slice, because the top's own session with the pipe's Liberty
+model does not follow the slow edges at the pipe's list pins (see Results).
 
-The script reports the worst setup and hold slack through each pipe's
-``lst_`` pins and ``req_`` pins before and after the scaling, and fails on
-negative slack after it. ``--fault`` gives the driver of pipe 2's
-``lst_valid`` a late derate of 50 in memory.
+The script writes a copy of the kit's extraction rules in which the coupling
+and fringe capacitance of every M4 row (over, under, between and diagonal)
+is scaled by 1.12. Both final databases are extracted with that copy by
+``scripts/extract_spef.tcl``, one after the other. The flat slice is then
+timed in the session of ``flat_timing.py`` at SS in the functional mode,
+with each pipe's SPEF read under its instance path. On the final pipe the
+scaled rules raise the extracted capacitance from 32.61 pF to 33.19 pF, and
+on the final top from 91.72 pF to 94.00 pF.
+
+===================== ======================================================================
+Bus                   Paths
+===================== ======================================================================
+List return           Through a pipe's ``lst_`` pins, from the top's return registers to the
+                      pipe's first registers
+Requests              Through a pipe's ``req_`` pins, from the pipe's registers to the
+                      arbiter's registers
+===================== ======================================================================
+
+For each pipe and bus the script reports the worst setup and hold path, and
+it fails on negative slack, on a bus without a timed path, and on a bus pin
+whose net was left without parasitics by both SPEFs. A missing input, a
+failed extraction and every failure of the flat session (a warning, a
+crash, a time-out or a missing end line) fail it too. ``--compare``
+extracts and times the slice once more with the kit's own rules, in a
+second session beside the first, to show what the scaling costs.
+``--fault`` gives the driver of pipe 1's ``lst_valid`` a late derate of 50
+in memory.
+
+.. code-block:: sh
+
+   python3 scripts/bus_m4.py --top-db TOP.odb --pipe-db PIPE.odb \
+     --top-netlist TOP.v --pipe-netlist PIPE.v --out build/checks/bus_m4/final
 
 Scan flush
 ----------
@@ -308,7 +340,6 @@ Variable                   Default
 ``CHECK_PIPE_DB``          ``build/srh_pipe/6_final.odb``
 ``CHECK_PIPE_NETLIST``     ``build/srh_pipe/6_final.v``
 ``CHECK_PIPE_SPEF``        ``build/srh_pipe/views/srh_pipe_{corner}.spef``
-``CHECK_PIPE_LIB``         ``build/srh_pipe/views/srh_pipe_SS.lib``
 ``CHECK_TOP_DB``           ``build/srh_slice/6_final.odb``
 ``CHECK_TOP_NETLIST``      ``build/srh_slice/6_final.v``
 ``CHECK_TOP_SPEF``         ``build/checks/top_spef/srh_slice.spef``, extracted from
@@ -320,6 +351,7 @@ The steps are ``slvt_share`` (both databases), ``floorplan_pipe``,
 ``clock_tree``, ``scan_flush_pipe``, ``scan_flush_slice`` and
 ``reset_x_gate``. The flat steps take four (timing) and three (clock)
 sessions of several minutes each, two at a time on one thread each.
+``bus_m4`` takes one session of about two minutes after its two extractions.
 
 ``make checks-selftest`` runs each fail-once test and expects the script to
 fail with the words given below. A test whose script passes, or fails for
@@ -337,10 +369,10 @@ Test                       Bad input                                            
 ``scan_flush_broken``      ``scan_tiny_broken.v``, SI of ``b_f1`` tied low          ``chain 1: broken after b_f0``
 ``scan_flush_falling``     ``scan_tiny_falling.v``, ``a_f1`` on the falling edge    ``follows scan_in after 2 cycles``
 ``reset_x_rtl``            ``tests/checks/reset_x_valid_unreset.patch`` on the RTL  ``reset_x: FAIL (RTL``
-``floorplan_pipe``         ``--fault``, the die two rows taller                     ``FAIL aspect``
+``floorplan_pipe``         ``--fault``, the die 17.28 um taller                     ``FAIL die area``
 ``floorplan_top``          ``--fault``, pipe 3 moved 10 um east                     ``FAIL channel u_pipe2 to u_pipe3``
-``bus_m4``                 ``--fault``, late derate 50 on the driver of pipe 2's    ``FAIL u_pipe2 lst_ setup``
-                           ``lst_valid``
+``bus_m4``                 ``--fault``, late derate 50 on the driver of pipe 1's    A ``u_pipe1`` list-return setup miss
+                           ``lst_valid``                                            from ``u_arbiter.lst_valid[1]``
 ``clock_slew``             ``tests/checks/clock_slew_limit.sdc``, 20 ps on every    ``over 20 ps``
                            clock path
 ``flat_timing``            ``--fault``, late derate 50 on the driver of pipe 2's    A setup miss through pipe 2's input
@@ -372,16 +404,22 @@ Clock tree, ``ring_clk``          insertion 117.1 ps, skew 27.2 ps at SS        
 Clock slew                        No SDC sets ``set_max_transition -clock_path``        N/A
 SLVT share                        pipe 1.4%, top 7.2%, slice 2.2%                       PASS
 Pipe utilization                  52.82%, within 1 point of 52%                         PASS
-Outlines and channels             pipe 1:1.531, top 2.470:1, channels 3.456 um          PASS
-List return and requests,         worst +23.1 ps (list return to pipe 3), +47.9 ps      PASS
-M4 x 1.12                         before the scaling, in the top's own view
+Pipe outline                      84.672 x 129.6 um, 1:1.531 (under 1:1.584),           FAIL
+                                  10,973.5 um²
+Top outline and pipe places       426.816 x 172.8 um, 2.470:1, 73,753.8 um², channels   PASS
+                                  3.456 um, pipe origins on the grid
+List return, M4 x 1.12            setup -179.8 ps into pipe 3 and -94.5 ps into pipe 2  FAIL
+                                  (-172.5 and -92.1 ps with the kit's rules), +46.0
+                                  and +221.7 ps into pipes 1 and 0; hold +181.3 ps
+Requests, M4 x 1.12               setup +401.0 ps, hold +30.7 ps                        PASS
 Scan flush, pipe                  8 chains (3 of 979 flops, 5 of 978), 7,827 flops      PASS
 Scan flush, slice                 35 chains, 32,859 flops                               PASS
 Reset check, ``--stitched``       final netlists of both levels                         PASS
 ================================= ===================================================== ========
 
-The flat setup miss and the list-return slack in the top's own view
-disagree by about 220 ps. In the flat path the list bit leaves a BUFx5 in
+In the top's own session, with the pipe as its Liberty model, the list
+return read +23.1 ps with M4 x 1.12, about 200 ps more than the flat slice
+gives. In the flat path the list bit leaves a BUFx5 in
 the north band and reaches the hold cell at pipe 3's ``lst_list`` pin with
 a 1.05 ns slew, after 352 ps of wire, and the hold cell then takes 462 ps.
 The pipe's macro pins carry no slew limit, so neither the top's repair nor

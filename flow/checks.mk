@@ -13,7 +13,6 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_PIPE_DB ?= build/srh_pipe/6_final.odb
 CHECK_PIPE_NETLIST ?= build/srh_pipe/6_final.v
 CHECK_PIPE_SPEF ?= build/srh_pipe/views/srh_pipe_{corner}.spef
-CHECK_PIPE_LIB ?= build/srh_pipe/views/srh_pipe_SS.lib
 CHECK_TOP_DB ?= build/srh_slice/6_final.odb
 CHECK_TOP_NETLIST ?= build/srh_slice/6_final.v
 CHECK_TOP_SPEF ?= $(CHECKS)/top_spef/srh_slice.spef
@@ -98,8 +97,8 @@ checks-step-floorplan_top:
 	$(call check_step,floorplan_top,$(CHECK_PYTHON) scripts/check_final_floorplan.py $(CHECK_TOP_DB))
 
 checks-step-bus_m4:
-	$(call check_step,bus_m4,python3 scripts/bus_m4.py $(CHECK_TOP_DB) --pipe-lib $(CHECK_PIPE_LIB) \
-		--out $(CHECKS)/bus_m4/final)
+	$(call check_step,bus_m4,python3 scripts/bus_m4.py --top-db $(CHECK_TOP_DB) --pipe-db $(CHECK_PIPE_DB) \
+		--top-netlist $(CHECK_TOP_NETLIST) --pipe-netlist $(CHECK_PIPE_NETLIST) --out $(CHECKS)/bus_m4/final)
 
 checks-step-clock_slew: $(if $(findstring $(CHECKS)/top_spef,$(CHECK_TOP_SPEF)),checks-top-spef)
 	$(call check_step,clock_slew,python3 scripts/clock_slew.py $(CHECK_FLAT) --out $(CHECKS)/clock_slew/final)
@@ -160,14 +159,15 @@ checks-test-reset_x_rtl:
 		--rtl $(CHECK_BAD_RTL),$(CHECK_RESET_VERDICT))
 
 checks-test-floorplan_pipe:
-	$(call check_fails,floorplan_pipe,$(CHECK_PYTHON) scripts/check_final_floorplan.py $(CHECK_PIPE_DB) --fault,FAIL aspect)
+	$(call check_fails,floorplan_pipe,$(CHECK_PYTHON) scripts/check_final_floorplan.py $(CHECK_PIPE_DB) --fault,FAIL die area)
 
 checks-test-floorplan_top:
 	$(call check_fails,floorplan_top,$(CHECK_PYTHON) scripts/check_final_floorplan.py $(CHECK_TOP_DB) --fault,FAIL channel u_pipe2 to u_pipe3)
 
 checks-test-bus_m4:
-	$(call check_fails,bus_m4,python3 scripts/bus_m4.py $(CHECK_TOP_DB) --pipe-lib $(CHECK_PIPE_LIB) --fault \
-		--out $(CHECK_SELFTEST)/bus_m4,FAIL u_pipe2 lst_ setup)
+	$(call check_fails,bus_m4,python3 scripts/bus_m4.py --top-db $(CHECK_TOP_DB) --pipe-db $(CHECK_PIPE_DB) \
+		--top-netlist $(CHECK_TOP_NETLIST) --pipe-netlist $(CHECK_PIPE_NETLIST) --fault \
+		--out $(CHECK_SELFTEST)/bus_m4,FAIL u_pipe1 lst_ setup: .* from u_arbiter.lst_valid\[1\])
 
 checks-test-clock_slew: $(if $(findstring $(CHECKS)/top_spef,$(CHECK_TOP_SPEF)),checks-top-spef)
 	$(call check_fails,clock_slew,python3 scripts/clock_slew.py $(CHECK_FLAT) --corners SS \

@@ -1,27 +1,31 @@
 #!/usr/bin/env python3
-"""List-return and request slack of srh_slice with M4 capacitance scaled as the kit update does."""
+"""Flat list-return and request slack of srh_slice with the M4 capacitance of the extraction rules scaled."""
 
 import argparse
-import os
 import re
 import subprocess
 import sys
-import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import flat_sta  # noqa: E402
+from flat_sta import Failure, number  # noqa: E402
+
 NAME = "bus_m4"
+ROOT = flat_sta.ROOT
+REPORT = ROOT / "scripts/bus_m4.tcl"
+EXTRACT = ROOT / "scripts/extract_spef.tcl"
+RULES = flat_sta.KIT.parent.parent / "rcx_patterns.rules"
 SECTION = re.compile(r"^Metal (\d+) (OVER|UNDER|OVERUNDER|DIAGUNDER)\b")
+BUSES = {"lst_": "list return", "req_": "requests"}
 
 
 def scaled_rules(source, target, layer, scale):
     """A copy of the extraction rules with the coupling and fringe capacitance of one layer scaled."""
-    lines = source.read_text().splitlines()
     out = []
     current = None
     scaled = 0
-    for line in lines:
+    for line in source.read_text().splitlines():
         section = SECTION.match(line)
         if section:
             current = int(section.group(1))
@@ -34,105 +38,152 @@ def scaled_rules(source, target, layer, scale):
             scaled += 1
         out.append(line)
     if not scaled:
-        raise SystemExit(f"{NAME}: FAIL, no capacitance rows of Metal {layer} in {source}")
+        raise Failure(f"no capacitance rows of Metal {layer} in {source}")
     target.write_text("\n".join(out) + "\n")
     return scaled
 
 
+def extract(database, spef, rules, timeout):
+    """One level's parasitics with the given rules, by the flat checks' own extraction script."""
+    script = spef.with_suffix(".tcl")
+    script.write_text(f"set database {{{database.resolve()}}}\nset spef {{{spef}.tmp}}\nset rules {{{rules}}}\n"
+                      f"source {{{EXTRACT}}}\n")
+    log = spef.with_suffix(".log")
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(script)]
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise Failure(f"extraction of {database} timed out after {timeout} s")
+    log.write_text(result.stdout + result.stderr)
+    errors = [line for line in (result.stdout + result.stderr).splitlines()
+              if line.startswith("Error") or "[ERROR" in line]
+    partial = Path(f"{spef}.tmp")
+    if result.returncode != 0 or errors or not partial.is_file() or partial.stat().st_size == 0:
+        detail = errors[0] if errors else f"exit {result.returncode}"
+        raise Failure(f"extraction of {database} stopped: {detail} (log {log})")
+    partial.replace(spef)
+
+
+def total_capacitance(spef):
+    """Sum of the *D_NET totals, in pF."""
+    unit = None
+    total = 0.0
+    with open(spef) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, name = line.split()[1:3]
+                unit = float(value) * {"PF": 1.0, "FF": 1e-3}[name.upper()]
+            elif line.startswith("*D_NET"):
+                total += float(line.split()[2])
+    if unit is None:
+        raise Failure(f"no *C_UNIT in {spef}")
+    return total * unit
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("database", type=Path, help="the top's routed database (or its placed one)")
-    parser.add_argument("--pipe-lib", type=Path, default=ROOT / "build/srh_pipe/views/srh_pipe_SS.lib",
-                        help="the pipe's timing model at SS")
+    parser.add_argument("--top-db", type=Path, default=ROOT / "build/srh_slice/6_final.odb")
+    parser.add_argument("--pipe-db", type=Path, default=ROOT / "build/srh_pipe/6_final.odb")
+    parser.add_argument("--top-netlist", type=Path, default=ROOT / "build/srh_slice/6_final.v")
+    parser.add_argument("--pipe-netlist", type=Path, default=ROOT / "build/srh_pipe/6_final.v")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/srh_slice_func.sdc")
-    parser.add_argument("--scale", type=float, default=1.12, help="M4 capacitance factor (the kit update's)")
+    parser.add_argument("--scale", type=float, default=1.12, help="M4 capacitance factor")
+    parser.add_argument("--compare", action="store_true",
+                        help="also extract and time with the kit's rules, for the effect of the scaling")
     parser.add_argument("--fault", action="store_true",
-                        help="make the driver of pipe 2's lst_valid 50 times slower in memory; the check must fail")
-    parser.add_argument("--timeout", type=int, default=3600)
+                        help="make the driver of pipe 1's lst_valid 50 times slower in memory; the check must fail")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each extraction and sta session")
     parser.add_argument("--out", type=Path, help="run folder")
     args = parser.parse_args()
     out = (args.out or ROOT / "build/checks/bus_m4").resolve()
     out.mkdir(parents=True, exist_ok=True)
-    rules = PLATFORM / "rcx_patterns.rules"
-    for path in (args.database, args.pipe_lib, args.sdc, rules):
-        if not path.is_file():
-            sys.exit(f"{NAME}: FAIL, missing {path}")
-    stamp = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(args.database.stat().st_mtime))
-    print(f"database {args.database} ({stamp}), pipe model {args.pipe_lib}")
 
-    # Session
-    rows = scaled_rules(rules, out / "rcx_m4_scaled.rules", 4, args.scale)
-    script = out / "run.tcl"
-    script.write_text("\n".join([
-        f"set database {{{args.database.resolve()}}}",
-        f"set pipe_lib {{{args.pipe_lib.resolve()}}}",
-        f"set sdc {{{args.sdc.resolve()}}}",
-        f"set scale {args.scale}",
-        f"set rules {{{rules}}}",
-        f"set scaled_rules {{{out / 'rcx_m4_scaled.rules'}}}",
-        f"set run_dir {{{out}}}",
-        f"set fault {int(args.fault)}",
-        f"source {{{ROOT / 'scripts/bus_m4.tcl'}}}"]) + "\n")
-    command = ["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(script)]
+    # Inputs
     try:
-        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        sys.exit(f"{NAME}: FAIL, openroad timed out after {args.timeout} s")
-    log = result.stdout + result.stderr
-    (out / "openroad.log").write_text(log)
-    lines = [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("BUS ")]
-    errors = [line for line in log.splitlines() if line.startswith("Error") or "[ERROR" in line]
-    if result.returncode != 0 or errors or ["end"] not in lines:
-        sys.exit(f"{NAME}: FAIL, openroad stopped: {errors[0] if errors else 'no end line'} "
-                 f"(log {out / 'openroad.log'})")
+        inputs = [args.top_db, args.pipe_db, args.top_netlist, args.pipe_netlist, args.sdc, RULES, EXTRACT]
+        missing = [str(path) for path in inputs if not path.is_file()]
+        if missing:
+            raise Failure(f"missing {', '.join(missing)}")
+        for label, path in [("top database ", args.top_db), ("pipe database", args.pipe_db),
+                            ("top netlist  ", args.top_netlist), ("pipe netlist ", args.pipe_netlist)]:
+            print(f"{label} {flat_sta.describe(path)}")
 
-    # Slack before and after the scaling
-    stage = [line[1:] for line in lines if line[0] == "stage"]
-    if len(stage) != 1 or len(stage[0]) != 2:
-        sys.exit(f"{NAME}: FAIL, no stage line in the log")
-    routed, clocks = stage[0]
-    how = f"extraction with {rows} M4 rule rows scaled" if routed == "routed" else "global route and set_layer_rc"
-    print(f"{routed} database, {clocks} clocks, M4 capacitance x {args.scale} by {how}")
-    slack = {}
-    for line in lines:
-        if line[0] in ("base", "scaled"):
-            if len(line) == 5 and line[4] == "none":
-                slack[tuple(line[:4])] = None
-            elif len(line) == 7:
-                try:
-                    slack[tuple(line[:4])] = (float(line[4]), line[5], line[6])
-                except ValueError:
-                    sys.exit(f"{NAME}: FAIL, unparsed line: BUS {' '.join(line)}")
-            else:
-                sys.exit(f"{NAME}: FAIL, unparsed line: BUS {' '.join(line)}")
+        # Extraction, one level at a time
+        rows = scaled_rules(RULES, out / "rcx_m4_scaled.rules", 4, args.scale)
+        print(f"M4 coupling and fringe capacitance x {args.scale} in {rows} rows of {out / 'rcx_m4_scaled.rules'}")
+        rule_sets = {"scaled": out / "rcx_m4_scaled.rules"}
+        if args.compare:
+            rule_sets["kit"] = RULES
+        spefs = {}
+        for label, rules in rule_sets.items():
+            for level, database in (("pipe", args.pipe_db), ("top", args.top_db)):
+                spef = out / f"{level}_{label}.spef"
+                extract(database, spef, rules, args.timeout)
+                spefs[label, level] = spef
+                print(f"{level} SPEF, {label} rules: {spef} ({total_capacitance(spef):.2f} pF)")
+
+        # Flat sessions at SS in the functional mode
+        jobs = []
+        for label in rule_sets:
+            script = flat_sta.session_script(out / label, "SS", args.sdc.resolve(), spefs[label, "pipe"],
+                                             spefs[label, "top"], args, [REPORT],
+                                             "set inject_fault 1" if args.fault else "")
+            jobs.append((label, script))
+        results = flat_sta.run_all(jobs, args.timeout, flat_sta.FAULT_WARNING if args.fault else None)
+    except Failure as failure:
+        sys.exit(f"{NAME}: FAIL, {failure}")
+
+    # Figures
     failures = []
-    print(f"\n{'pipe':<8} {'pins':<5} {'check':<6} {'slack ps':>9} {'x ' + str(args.scale):>9}  "
-          f"worst path with M4 scaled")
-    pipes = sorted({key[1] for key in slack})
-    if len(pipes) != 4:
-        sys.exit(f"{NAME}: FAIL, figures for {len(pipes)} pipes, not four")
-    for pipe in pipes:
-        for prefix in ("lst_", "req_"):
+    slack = {}
+    bare = {}
+    try:
+        for label, (lines, seconds) in results.items():
+            print(f"{label} session {seconds:.0f} s, log {out / label / 'sta.log'}")
+            for line in lines:
+                if line[:1] == ["fault"]:
+                    print("fault: " + " ".join(line[1:]))
+                elif line[:1] == ["unannotated"] and len(line) == 7:
+                    bare[label, line[1], line[2]] = int(number(line[3]))
+                elif line[:1] == ["bus"] and line[4:] == ["none"]:
+                    slack[(label, *line[1:4])] = None
+                elif line[:1] == ["bus"] and len(line) == 7:
+                    slack[(label, *line[1:4])] = (number(line[4]), line[5], line[6])
+                elif line != ["end"]:
+                    raise Failure(f"unparsed line: FLAT {' '.join(line)}")
+            for pipe in flat_sta.PIPES:
+                for bus in BUSES:
+                    if (label, pipe, bus) not in bare:
+                        raise Failure(f"no parasitics count for {pipe} {bus} in the {label} session")
+                    if bare[label, pipe, bus]:
+                        failures.append(f"{pipe} {bus} {label}: {bare[label, pipe, bus]} pins on nets "
+                                        f"without parasitics")
+    except Failure as failure:
+        sys.exit(f"{NAME}: FAIL, {failure}")
+
+    compared = "kit" in results
+    header = f"{'pipe':<8} {'bus':<12} {'check':<6} {'slack ps':>9}"
+    print(f"\nworst paths with M4 x {args.scale}\n{header}" + (f" {'kit ps':>8}" if compared else "")
+          + "  startpoint -> endpoint")
+    for pipe in flat_sta.PIPES:
+        for bus, title in BUSES.items():
             for check in ("setup", "hold"):
-                keys = [(label, pipe, prefix, check) for label in ("base", "scaled")]
-                if any(key not in slack for key in keys):
-                    sys.exit(f"{NAME}: FAIL, no figure for {pipe} {prefix} {check}")
-                base, scaled = (slack[key] for key in keys)
-                if scaled is None:
-                    failures.append(f"{pipe} {prefix} {check}: no timed path through the pins")
+                key = ("scaled", pipe, bus, check)
+                if key not in slack:
+                    sys.exit(f"{NAME}: FAIL, no figure for {pipe} {bus} {check}")
+                figure = slack[key]
+                if figure is None:
+                    print(f"{pipe:<8} {title:<12} {check:<6} {'none':>9}")
+                    failures.append(f"{pipe} {bus} {check}: no timed path through the pins")
                     continue
-                print(f"{pipe:<8} {prefix:<5} {check:<6} {base[0]:>9.1f} {scaled[0]:>9.1f}  "
-                      f"{scaled[1]} -> {scaled[2]}")
-                if scaled[0] < 0:
-                    failures.append(f"{pipe} {prefix} {check}: slack {scaled[0]:.1f} ps with M4 x {args.scale} "
-                                    f"({scaled[1]} -> {scaled[2]})")
-    print(f"paths: {out}/scaled_paths.txt")
-    for failure in failures:
-        print(f"FAIL {failure}")
-    if failures:
-        sys.exit(f"{NAME}: FAIL, {len(failures)} {'miss' if len(failures) == 1 else 'misses'}")
-    worst = min(value[0] for key, value in slack.items() if key[0] == "scaled" and value)
-    print(f"{NAME}: PASS, worst slack {worst:.1f} ps with M4 capacitance x {args.scale}")
+                kit = slack.get(("kit", pipe, bus, check))
+                extra = f" {kit[0]:>8.1f}" if kit else (f" {'none':>8}" if compared else "")
+                print(f"{pipe:<8} {title:<12} {check:<6} {figure[0]:>9.1f}{extra}  {figure[1]} -> {figure[2]}")
+                if figure[0] < 0:
+                    failures.append(f"{pipe} {bus} {check}: {figure[0]:.1f} ps from {figure[1]} to {figure[2]}")
+    print(f"worst paths: {out}/scaled/setup_bus.rpt, hold_bus.rpt")
+    worst = min((value[0] for key, value in slack.items() if key[0] == "scaled" and value), default=float("nan"))
+    flat_sta.finish(NAME, failures, f"worst slack {worst:.1f} ps with M4 capacitance x {args.scale}")
 
 
 if __name__ == "__main__":

@@ -18,9 +18,12 @@ CONFIG = os.path.join(ROOT, "flow/srh_pipe/config.mk")
 UTILIZATION = 0.52
 GROWTH_ALLOWED = 1.20
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.05
+ASPECT_RANGE = (1.584, 1.616)
+AREA_LIMIT = 11200.0
+# The width keeps the top's 1.728 um grid. The height steps by two rows
+# (0.54 um), because steps of 8.64 um cannot meet 1:1.6 within 1%.
 GRID_X = 1.728
-GRID_Y = 8.64
+ROW_PAIR = 0.54
 PIN_LAYERS = {"M3", "M5"}
 MIN_ROUTING_LAYER = "M2"
 MAX_ROUTING_LAYER = "M6"
@@ -100,11 +103,14 @@ def main(path):
                  f"1:{settings.get('target_aspect')}")
 
     # Outline
-    report.check(on_grid(width, GRID_X) and on_grid(height, GRID_Y),
-                 f"die {width:.3f} x {height:.3f} um on the {GRID_X} x {GRID_Y} um grid")
+    report.check(on_grid(width, GRID_X) and on_grid(height, ROW_PAIR),
+                 f"die {width:.3f} x {height:.3f} um, width on the {GRID_X} um grid and height "
+                 f"in steps of {ROW_PAIR} um")
     aspect = height / width
-    report.check(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-                 f"aspect 1:{aspect:.3f}, wanted 1:{ASPECT} within {ASPECT_TOLERANCE:.0%}")
+    report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+                 f"aspect 1:{aspect:.3f}, wanted 1:{ASPECT_RANGE[0]} to 1:{ASPECT_RANGE[1]}")
+    report.check(width * height <= AREA_LIMIT,
+                 f"die area {width * height:,.1f} um2, at most {AREA_LIMIT:,.0f} um2")
     top_level = tech.findLayer(MAX_ROUTING_LAYER).getRoutingLevel()
     too_high = []
     for net in block.getNets():

@@ -17,7 +17,8 @@ SETTINGS = "flow/srh_slice/settings.tcl"
 PIPE = "srh_pipe"
 SRAMS = {"fakeram_256x128": 3, "fakeram_256x64": 1}
 CHANNEL_LIMIT = 12.0
-ASPECT = (2.3, 2.7)
+ASPECT = (2.4, 2.6)
+AREA_LIMIT = 76500.0
 SOUTH_BAND = (4.0, 9.0)
 NORTH_BAND = (29.0, 35.0)
 WEST_PORTS = re.compile(r"^(ring_|scan_|clk$|rst_n$)")
@@ -156,8 +157,11 @@ def main():
     die = block.getDieArea()
     core = block.getCoreArea()
     aspect = die.dx() / die.dy()
-    check.require(ASPECT[0] <= aspect <= ASPECT[1], f"outline {aspect:.2f}:1, not about 2.5:1")
-    check.note(f"outline {um(die.dx()):.3f} x {um(die.dy()):.3f} um ({aspect:.2f}:1)")
+    area = um(die.dx()) * um(die.dy())
+    check.require(ASPECT[0] <= aspect <= ASPECT[1],
+                  f"outline {aspect:.3f}:1, outside {ASPECT[0]}:1 to {ASPECT[1]}:1")
+    check.require(area <= AREA_LIMIT, f"die area {area:,.1f} um2, over {AREA_LIMIT:,.0f} um2")
+    check.note(f"outline {um(die.dx()):.3f} x {um(die.dy()):.3f} um ({aspect:.3f}:1), {area:,.1f} um2")
 
     # Pipes: four, R0, one row, on the grid, with blocked channels
     pipes = sorted((i for i in block.getInsts() if i.getMaster().getName() == PIPE),
@@ -168,11 +172,14 @@ def main():
     check.require(len(rows) == 1, "pipes are not on one row")
     for inst in pipes:
         x, y = inst.getLocation()
+        x -= die.xMin()
+        y -= die.yMin()
         check.require(inst.getOrient() == "R0", f"{inst.getName()} is {inst.getOrient()}, not R0")
         check.require(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{inst.getName()} is not fixed")
         check.require(on_grid(x, grid_x) and on_grid(y, grid_y),
-                      f"{inst.getName()} origin ({um(x)}, {um(y)}) is off the 1.728 x 8.64 um grid")
-        check.note(f"{inst.getName()} at ({um(x):.3f}, {um(y):.3f})")
+                      f"{inst.getName()} origin ({um(x)}, {um(y)}) from the die origin is off the "
+                      f"1.728 x 8.64 um grid")
+        check.note(f"{inst.getName()} at ({um(x):.3f}, {um(y):.3f}) from the die origin")
     blockages = [b.getBBox() for b in block.getBlockages()]
     for west, east in zip(pipes, pipes[1:]):
         left = west.getBBox().xMax()

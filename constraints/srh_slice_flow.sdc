@@ -11,7 +11,12 @@ set_input_delay {*}$core -max 550 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 
 # Multicycle: both change only between shift and capture, with the clocks at
-# the shift period (10 ns), so they get ten core cycles for setup and keep the
-# hold check of the launching edge.
-set_multicycle_path 10 -setup -from [get_ports {scan_en scan_mode}]
-set_multicycle_path 9 -hold -from [get_ports {scan_en scan_mode}]
+# the shift period (10 ns), so they get ten core cycles or two ring cycles for
+# setup and keep the hold check of the launching edge. The ring's hold is moved
+# on its own edges, because a hold multicycle counts the launching clock's by
+# default and put the check 26 ns late.
+set test_inputs [get_ports {scan_en scan_mode}]
+set_multicycle_path 10 -setup -from $test_inputs -to [get_clocks core_clk]
+set_multicycle_path 9 -hold -from $test_inputs -to [get_clocks core_clk]
+set_multicycle_path 2 -setup -from $test_inputs -to [get_clocks ring_clk]
+set_multicycle_path 1 -hold -end -from $test_inputs -to [get_clocks ring_clk]

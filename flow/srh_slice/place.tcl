@@ -22,6 +22,9 @@ report_stage 3_1_place_gp
 # buffers their nets like any other.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Repeater trees of the list return and table-write buses
+source flow/srh_slice/bus_repeaters.tcl
+
 # Electrical repair and legal placement
 repair_design
 source flow/srh_slice/scan_repeaters.tcl

@@ -3,7 +3,7 @@
 set design srh_slice
 set build build/srh_slice
 set views $build/views
-set threads 4
+set threads 8
 set route_threads 12
 set func_sdc constraints/srh_slice_func.sdc
 set flow_sdc constraints/srh_slice_flow.sdc

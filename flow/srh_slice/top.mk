@@ -2,7 +2,7 @@
 # ASAP7_DONT_USE and STAMP come from there)
 
 TOP = build/srh_slice
-TOP_THREADS = 4
+TOP_THREADS = 8
 # Detailed routing of the top is most of its run time, so it gets most of the machine
 TOP_ROUTE_THREADS = 12
 TOP_CONFIG = flow/srh_slice/config.mk
@@ -75,9 +75,11 @@ top-floorplan-steps:
 top-place: top-floorplan
 	$(STAMP) $(TOP)/3_place.stamp --output $(TOP)/3_place.odb \
 		--output $(TOP)/reports/3_place_buses.txt --output doc/images/srh_slice_place.png \
+		--output doc/images/srh_slice_bus.png \
 		--input $(TOP)/2_floorplan.odb $(addprefix --input ,$(TOP_SDC) $(TOP_COMMON)) \
 		--input flow/srh_slice/place.tcl --input flow/srh_slice/scan_stitch.tcl \
-		--input flow/srh_slice/scan_repeaters.tcl \
+		--input flow/srh_slice/scan_repeaters.tcl --input flow/srh_slice/bus_repeaters.tcl \
+		--input flow/srh_slice/bus_image.tcl \
 		--input flow/srh_slice/place_report.tcl \
 		--value '$(FLOW_HOME)' --value '$(ASAP7_DONT_USE)' -- $(TOP_MAKE) top-place-steps
 
@@ -85,6 +87,9 @@ top-place-steps:
 	@mkdir -p $(TOP)/logs $(TOP)/reports doc/images
 	$(TOP_OPENROAD) -log $(TOP)/logs/3_place.log flow/srh_slice/place.tcl
 	$(TOP_OPENROAD) -log $(TOP)/logs/3_place_report.log flow/srh_slice/place_report.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(TOP_THREADS) \
+		-log $(TOP)/logs/3_place_bus_image.log flow/srh_slice/bus_image.tcl
+	cp $(TOP)/3_place_bus_repeaters.png doc/images/srh_slice_bus.png
 
 # From the clock trees on, sessions load SS and FF with the pipe's views of both.
 top-cts: top-place

@@ -39,6 +39,17 @@ optimistically than the layout is. For hold at the slice's outputs, time
 the chip flat with the netlist and both SPEFs, as the project's own flat
 timing does.
 
+The pipe's own timing model, which the slice's flow and sign-off read,
+works the same way. Its setup arcs are written at a 150 ps input slew and
+its hold arcs at an ideal one, and it carries that 150 ps as the
+``max_transition`` of every input pin and 160 fF as the
+``max_capacitance`` of every output pin (the port buffer's limit less its
+wire inside the pipe). The slice's repair and sign-off hold every pipe
+input to that slew, so the model's setup arcs stay valid. Inputs that top
+registers launch (``lst_``, ``tw_``, ``rst_n``) have a 20 ps minimum
+budget at the pipe, the fastest top register's clock to output at FF,
+which the slice's hold check through the model enforces.
+
 Placement and pins
 ------------------
 

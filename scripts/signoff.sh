@@ -24,7 +24,7 @@ step() {
 verdict() {
   local name=$1
   local out=build/signoff/$name
-  signoff run "signoff/$name.toml" -j "${THREADS:-8}" --out "$out" >"$out.log" 2>&1
+  signoff run "signoff/$name.toml" -j "${THREADS:-8}" --record --out "$out" >"$out.log" 2>&1
   tail -1 "$out.log"
   tail -1 "$out.log" | grep -q "^SIGNOFF PASS"
 }
@@ -34,6 +34,7 @@ step pipe_signoff verdict srh_pipe
 step top_layout make top-gds slice-views
 step top_signoff verdict srh_slice
 step checks make checks
+step kit make kit kit-selftest kit-banned kit-margins
 
 echo
 for name in srh_pipe srh_slice; do

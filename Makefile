@@ -14,10 +14,10 @@ STAMP = python3 flow/common/stamp.py
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-.PHONY: pipe-synth pipe-floorplan pipe-place pipe-check pipe-cts pipe-route pipe-final pipe-gds
+.PHONY: pipe-synth pipe-floorplan pipe-place pipe-check pipe-cts pipe-route pipe-eco pipe-final pipe-gds
 .PHONY: pipe-views pipe-signoff
 .PHONY: pipe-synth-steps pipe-floorplan-steps pipe-place-steps pipe-cts-steps pipe-route-steps
-.PHONY: pipe-final-steps pipe-gds-steps pipe-views-steps
+.PHONY: pipe-eco-steps pipe-final-steps pipe-gds-steps pipe-views-steps
 
 # srh_pipe
 PIPE = build/srh_pipe
@@ -95,10 +95,21 @@ pipe-route-steps:
 	$(OPENROAD) -log $(PIPE)/logs/5_1_grt.log flow/srh_pipe/grt.tcl
 	$(OPENROAD) -log $(PIPE)/logs/5_route.log flow/srh_pipe/route.tcl
 
-pipe-final: pipe-route
+pipe-eco: pipe-route
+	$(STAMP) $(PIPE)/5_2_eco.stamp --output $(PIPE)/5_2_eco.odb \
+		--input $(PIPE)/5_route.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_CORNERS)) \
+		--input flow/srh_pipe/eco_hold.tcl \
+		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-eco-steps
+
+pipe-eco-steps:
+	@mkdir -p $(PIPE)/logs $(PIPE)/reports
+	PIPE_ECO_STEP=extract $(OPENROAD) -log $(PIPE)/logs/5_2_eco_extract.log flow/srh_pipe/eco_hold.tcl
+	PIPE_ECO_STEP=repair $(OPENROAD) -log $(PIPE)/logs/5_2_eco.log flow/srh_pipe/eco_hold.tcl
+
+pipe-final: pipe-eco
 	$(STAMP) $(PIPE)/6_final.stamp --output $(PIPE)/6_final.odb --output $(PIPE)/6_final.def \
 		--output $(PIPE)/6_final.v --output doc/images/srh_pipe_route.png \
-		--input $(PIPE)/5_route.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_COMMON)) \
+		--input $(PIPE)/5_2_eco.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_COMMON)) \
 		--input flow/srh_pipe/final.tcl \
 		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-final-steps
 

@@ -201,11 +201,13 @@ straps are the supply pins.
 
 The first estimate was 84 x 134 um: 24,000 cells of about 0.19 um² each
 (4,500 um²) plus 1,404 um² of SRAM, over 52%, gives 11,350 um². The outline
-is set from the measured synthesis area (see Sizes).
+is set from the measured area of the routed design (see Sizes): 82.944 x
+132.84 um.
 
-Top. The top is about 424 x 174 um (2.44:1). The four pipes stand side by
-side in R0 on one row, with placement-blocked channels of about 4.1 um, well
-under the specification's 12 um. The common grid of the M1, M3, M5 and M7
+Top. The top is 426.816 x 176.04 um (2.42:1, 75,137 um²). The four pipes
+stand side by side in R0 on one row, with placement-blocked channels of
+3.456 um, well under the specification's 12 um, and a 15 um strip of
+logic between the SRAM columns and pipe 0. The common grid of the M1, M3, M5 and M7
 tracks and the 0.054 um site is 1.728 um in x, and the row grid with the M6
 and M8 tracks gives 8.64 um in y, so the pipe pitch and origins lie on that
 grid and every copy's pins sit on the top's tracks. A south band of about

@@ -53,7 +53,7 @@ estimate_parasitics -placement
 # Tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # SRAM clocks on the register tree

@@ -1,8 +1,9 @@
 # Port buffers on every data port
 
 # Each input and output gets one buffer, so the top drives a single known
-# load and hold cells go behind the buffer, not on the top's net. The clock
-# and scan_en, whose port is the root of its own tree, are left alone.
+# load and hold cells go behind the buffer, not on the top's net. An input's
+# buffer drives only local loads and is the smaller cell. The clock and
+# scan_en, whose port is the root of its own tree, are left alone.
 proc add_port_buffers {patterns skip} {
   set block [ord::get_db_block]
   set buffered 0
@@ -29,7 +30,8 @@ proc add_port_buffers {patterns skip} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [expr {[ord::dbu_to_microns [$box yMin]] < $::die_height / 2 ? 2.0 : $::die_height - 2.0}]
-    insert_buffer -buffer_cell $::port_buffer -net [$net getName] -location [list $x $y] \
+    set cell [expr {[$bterm getIoType] eq "INPUT" ? $::port_input_buffer : $::port_buffer}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
       -buffer_name "port_[string map {[ _ ] {}} $name]"
     incr buffered
   }

@@ -70,6 +70,7 @@ set scan_enable_fanout 32
 # Placement
 set place_density 0.50
 set port_buffer BUFx4_ASAP7_75t_R
+set port_input_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree, from a root buffer at the clk pin, wires estimated on M5
 set clock_gate_master ICGx4_ASAP7_75t_L

@@ -1,0 +1,98 @@
+# srh_pipe hold ECO on the routed database, against extracted wires
+
+source flow/srh_pipe/settings.tcl
+set pipe_corners {slow SS fast FF}
+source flow/srh_pipe/corners.tcl
+source flow/srh_pipe/report.tcl
+
+# Extraction gets a session of its own, because the repair session must keep
+# the router's wires exactly as they were written.
+set step $::env(PIPE_ECO_STEP)
+read_db $build/5_route.odb
+setup_block
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+if {$step eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/5_2_eco.spef
+  exit
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_2_eco.spef
+}
+report_corner_slack 5_2_eco_before {slow fast}
+set block [ord::get_db_block]
+
+# Hold repair
+# Extraction takes about 7 ps of hold from the global-route estimate that the
+# first repair worked to, and hold inside the pipe reads a few ps worse in flat
+# timing, so the endpoints under the ECO margin are repaired again on the
+# extracted wires. Only the new cells may move.
+set eco_hold_margin 10
+set eco_buffer_percent 5
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of new or resized cells lose their wires and are routed again
+set touched {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]} {
+    if {[lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    incr resized
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set text "hold ECO: $added cells added, $resized resized, [dict size $touched] nets routed again"
+puts "== 5_2_eco cells\n$text"
+global_route -end_incremental
+detailed_route -droute_end_iter $route_iterations -output_drc [report_file 5_2_eco drc_markers] \
+  -verbose 1
+check_placement -verbose
+global_connect
+
+set markers [llength [regexp -all -inline -line {^violation type:} [read [open [report_file 5_2_eco drc_markers]]]]]
+append text "\ndetailed route: $markers DRC markers after the last iteration"
+set out [open [report_file 5_2_eco summary] w]
+puts $out $text
+close $out
+if {$markers} {
+  error "hold ECO: $markers DRC markers after detailed routing"
+}
+write_db $build/5_2_eco.odb

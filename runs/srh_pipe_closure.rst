@@ -1,0 +1,70 @@
+srh_pipe: outline at 1:1.6, port buffers on every port
+========================================================
+
+The frozen pipe was rebuilt on an outline of 82.944 x 132.84 um (1:1.602,
+11,018 um²) with a port buffer on every data port, a 20 ps minimum input
+budget on the ports that top registers launch, and input pin limits in its
+timing model. Synthesis was unchanged (``make pipe-synth`` wrote the same
+netlist from the frozen RTL).
+
+Port buffers at the pins
+------------------------
+
+Inserted after global placement, each at its pin, the 2,108 port buffers
+filled the rows along both edges, and half of the south ones sat under the
+SRAMs. Global routing did not clear::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 21/50
+
+The run was stopped there. The buffers are now inserted ahead of global
+placement (scan ports once the chains are stitched, with the chain reorder
+keeping the scan_in buffer at the head of its chain), and global routing
+then cleared after 9 extra passes with M3 at 41% and M2 at 23%.
+
+First full run
+--------------
+
+The first full run (flow of commit d2a1306, with ``-balance_levels`` on
+the clock tree) routed clean, but it left the block over its utilization
+and with a worse tree:
+
+============================ ================== ==================
+Figure                       First routed pipe  This run
+                             (84.672 x 129.6)   (82.944 x 132.84)
+============================ ================== ==================
+Cells with taps              24,321             27,065
+Utilization                  52.8%              53.7%
+Hold cells                   4,437              3,631
+Setup at SS, extracted       +28.2 ps           +66.4 ps
+Hold at FF, extracted        +3.2 ps            -5.7 ps (1 endpoint)
+Clock skew at SS / FF        36.2 / 33.4 ps     48.1 / 35.9 ps
+============================ ================== ==================
+
+Hold cells by what they protect (``scripts/hold_cells.py``):
+
+================================== ============ ============
+Class                              First pipe   This run
+================================== ============ ============
+Register to register               1,854        2,341
+Input port to register, ``hdr_``   1,396        788
+Input port to register, ``lst_``   689          90
+Input port to register, ``tw_``    73           0
+Shift path                         406          400
+Shift path from a scan port        16           10
+Other                              3            2
+================================== ============ ============
+
+The port buffers and the 20 ps minimum budget removed 1,280 cells on the
+inputs. Balancing the gated levels of the tree made the skew worse, and
+the register-to-register class grew by 487 cells with it. The port
+buffers themselves (2,124 BUFx4, 217 um²) took the rest of the area.
+
+Fix
+---
+
+The next run drops ``-balance_levels``, gives the inputs BUFx2 port
+buffers (the outputs keep BUFx4, since they drive the top's wires), and
+adds a scripted hold ECO on the routed database (``eco_hold.tcl``) that
+repairs the endpoints under 10 ps at FF on extracted wires, with only the
+new cells free to move.

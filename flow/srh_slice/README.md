@@ -4,7 +4,7 @@ The slice top holds the four routed pipes in one row, the list store's four
 SRAMs in three columns against the west edge, and the shared logic in the
 west region and the 32 um north band (see "Cremona-SRH design plan",
 Floorplan). Synthesis runs in ORFS (`config.mk`); every later stage is our
-own Tcl, run in OpenROAD with 4 threads. Placement loads the SS Liberty
+own Tcl, run in OpenROAD with 8 threads (detailed routing with 12). Placement loads the SS Liberty
 alone, and the stages from the clock trees on load SS and FF together, with
 the pipe's slow and fast views (`init.tcl`, `top_corners`).
 
@@ -13,12 +13,16 @@ the pipe's slow and fast views (`init.tcl`, `top_corners`).
 | `make top-synth` | ORFS, `synchronizers.py` | `1_synth.v` |
 | `make top-views` | copy of the routed pipe's hand-off views | `views/` |
 | `make top-floorplan` | `floorplan.tcl` (`macros.tcl`, `pins.tcl`, `scan_swap.tcl`, `pdn.tcl`) | `2_floorplan.odb` |
-| `make top-place` | `place.tcl` (`scan_stitch.tcl`, `scan_repeaters.tcl`), `place_report.tcl` | `3_place.odb` |
+| `make top-place` | `place.tcl` (`scan_stitch.tcl`, `bus_repeaters.tcl`, `scan_repeaters.tcl`), `place_report.tcl`, `bus_image.tcl` | `3_place.odb` |
 | `make top-cts` | `cts.tcl` (`sram_clock.tcl`), `cts_repair.tcl` | `4_1_cts.odb`, `4_cts.odb` |
 | `make top-route` | `grt.tcl`, `congestion_image.tcl`, `route.tcl` | `5_1_grt.odb`, `5_route.odb` |
 | `make top-final` | `final.tcl` | `6_final.odb`, `.def`, `.v` |
 | `make top-gds` | `gds.py` (KLayout) | `6_final.gds` |
 | `make top-signoff` | `signoff run` | `build/signoff/srh_slice` |
+
+The stages read `constraints/srh_slice_flow.sdc`, the functional mode with
+`scan_en` and `scan_mode` free, so that repair buffers their nets and the
+shift paths get hold repair. Sign-off holds both by case analysis.
 
 A stage reruns only when the content of one of its inputs changes
 (`flow/common/stamp.py`). Placement settings are in `settings.tcl`, those
@@ -80,9 +84,22 @@ with SS and FF loaded, hold with a 10 ps margin and the kit's HB delay cells.
 Global routing runs on M2 to M7 with a quarter of each layer kept back and
 stops on any overflow; M1 is reached for pin access only, and M8 and M9
 carry the grid alone. Repair on its wires uses the pipe's 30 ps setup and
-30% slew margins. Detailed routing is not started below -20 ps of setup or
--5 ps of hold, except on the functional-mode scan paths between the west
-edge and the pipes' chains (see Open items).
+30% slew margins and repairs hold to 20 ps, because extraction took 7.4 ps
+from that estimate on the first routed top. Detailed routing is not
+started below -20 ps of setup or -5 ps of hold.
+
+## List return and table writes
+
+The 448-bit list return and the table-write bus run east along the north
+band to every pipe. `bus_repeaters.tcl` finds each net into a pipe's `lst_`
+or `tw_` pins, removes the buffers that placement put on it and builds a
+tree of LVT BUFx12f at most 100 um apart, on eight trunk rows at the foot
+of the band, with a short branch down to each pin. At SS with the kit
+update's M4, such a chain takes 0.60 ps/um (0.92 ps/um where the router
+lays it on M2). The pipe's timing model limits the slew at its inputs to
+150 ps, so repair and sign-off see a bus that is not repeated enough.
+`bus_image.tcl` draws the band with the repeaters highlighted
+(`doc/images/srh_slice_bus.png`).
 
 ## GDS
 
@@ -96,17 +113,8 @@ cells stay empty, as in the pipe.
 
 ## Open items
 
-- `route.tcl` and `final.tcl` and `gds.py` have not yet completed on the
-  top: the first detailed route left 8,676 markers after 33 minutes of its
-  first iteration and was still running. `make top-route` will also rerun
-  global routing, since its first run stopped at the gate (see "srh_slice:
-  global route and the scan paths to the pipes").
-
-- The functional-mode scan inputs of pipe 3 (and the far scan outputs)
-  miss setup by up to 151 ps on global-route parasitics. The pins stand on
-  the west edge and pipe 3's scan pins in the middle of its south edge,
-  390 um away, while the pipe's 510 ps port budget leaves the top about
-  60 ps of wire.
-- The pipe pins are reached in 281 ps at SS against the 230 ps budget.
+- The router lays about a quarter of the bus trunks on M2, where they are
+  half again as slow as on M4. Keeping M2 back over the north band in
+  global routing was not tried.
 - The congestion picture is coarse: the heat map fills only in a GUI
   session, and the band is 600 by 60 pixels.

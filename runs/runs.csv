@@ -21,3 +21,7 @@ slice_grt_1,srh_slice,global route,-150.8,-1253.9,6.9,0,,50949.8,2026-12-25,0fb5
 slice_route_1,srh_slice,detailed route,,,,0,8676,,2026-12-25,1d7cdc1-dirty,markers after the first of 64 iterations (33 min on 4 threads); second at 5417 when recorded; unfinished
 slice_route_2,srh_slice,detailed route,,,,0,0,50949.8,2026-12-25,1d7cdc1,same global route; 12 threads; 24 iterations in 54 min; 511000 um of wire
 slice_final_1,srh_slice,final,-91.8,,-0.5,0,0,50949.8,2026-12-25,1850eb6,sign-off figures; SIGNOFF FAIL on slack (functional scan paths; one hold bit at FF); electrical (scan_en unbuffered); IR VSS 34.5%; record
+pipe_grt_3,srh_pipe,global route,,,,,,,2026-12-25,e2cb3c6,1:1.6 outline; 2108 port buffers placed at the pins after global placement; overflow not cleared after 21 extra passes; stopped
+pipe_route_3,srh_pipe,detailed route,66.4,0,-5.7,0,0,5869.4,2026-12-25,d2a1306,port buffers before global placement; tree with level balancing; extracted; 53.7% utilization; skew 48.1 ps SS
+pipe_eco_2,srh_pipe,eco route,65.4,0,8.4,0,0,,2026-12-25,3c365ab,hold ECO trial on pipe_route_3: 276 hold cells on extracted wires; routed clean
+pipe_grt_4,srh_pipe,global route,32.1,0,9.7,0,,5840.3,2026-12-25,3c365ab,BUFx2 input port buffers; no level balancing; 53.4% utilization

@@ -68,3 +68,19 @@ buffers (the outputs keep BUFx4, since they drive the top's wires), and
 adds a scripted hold ECO on the routed database (``eco_hold.tcl``) that
 repairs the endpoints under 10 ps at FF on extracted wires, with only the
 new cells free to move.
+
+Hold ECO in the flow
+--------------------
+
+On the second full run (BUFx2 input buffers, no level balancing) the
+extracted hold at FF before any ECO was +4.4 ps and setup +43.4 ps at SS.
+The ECO stage added 111 hold cells, but its detailed route stopped::
+
+    [ERROR DRT-1231] Pin u_segment.da_chunk\[86\]$_DFF_P_/SE does not have access point
+
+The flop was locked in place and its net untouched. Rerouting the signal
+nets of every cell within 0.5 um of a new cell (277 cells, 577 nets) gave
+the same error on the same pin, so the cause is the new cell's place, not
+the wires. The stage is kept as ``make pipe-eco`` outside the chain, and the
+pipe's final database comes from detailed routing as before, with its
++4.4 ps at FF.

@@ -52,8 +52,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of new or resized cells lose their wires and are routed again
-set touched {}
+# Nets of new or resized cells lose their wires and are routed again, and so
+# do the signal nets of the cells beside them, because a new cell that abuts
+# a pin can leave it without an access point (DRT-1231) on a net that the
+# repair never touched.
+set changed {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -66,9 +69,32 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
+  lappend changed $inst
+}
+set reach [ord::microns_to_dbu 0.5]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set rerouted [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict set rerouted [$inst getName] $inst
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach other [dict get $rows [$box yMin]] {
+    set near [$other getBBox]
+    if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach} {
+      dict set rerouted [$other getName] $other
+    }
+  }
+}
+set touched {}
+dict for {name inst} $rerouted {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
@@ -79,7 +105,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-set text "hold ECO: $added cells added, $resized resized, [dict size $touched] nets routed again"
+set text "hold ECO: $added cells added, $resized resized, [dict size $rerouted] cells with [dict size $touched] nets routed again"
 puts "== 5_2_eco cells\n$text"
 global_route -end_incremental
 detailed_route -droute_end_iter $route_iterations -output_drc [report_file 5_2_eco drc_markers] \

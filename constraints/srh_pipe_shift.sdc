@@ -36,12 +36,15 @@ set_input_delay {*}$shift -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$shift -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift -min 0 [get_ports {scan_out[*]}]
 
-# Every other port, 3 ns each way
-set data_inputs [get_ports {hdr_valid hdr_data[*] hdr_meta[*] lst_valid lst_list[*]
-  tw_valid tw_addr[*] tw_data[*] rst_n}]
+# Every other port, 3 ns each way. The inputs that top registers launch keep
+# the functional mode's 20 ps minimum, their clock to output at FF.
+set data_inputs [get_ports {hdr_valid hdr_data[*] hdr_meta[*]}]
+set top_inputs [get_ports {lst_valid lst_list[*] tw_valid tw_addr[*] tw_data[*] rst_n}]
 set data_outputs [get_ports {hdr_ready rw_valid rw_data[*] rw_len[*] rw_strip[*] rw_status[*]
   rw_adj[*] req_valid req_list req_policy[*]}]
 set_input_delay {*}$shift -max 3000 $data_inputs
 set_input_delay {*}$shift -min 0 $data_inputs
+set_input_delay {*}$shift -max 3000 $top_inputs
+set_input_delay {*}$shift -min 20 $top_inputs
 set_output_delay {*}$shift -max 3000 $data_outputs
 set_output_delay {*}$shift -min 0 $data_outputs

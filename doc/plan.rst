@@ -231,9 +231,15 @@ Clock plan
 of the pipe row and splits to the four pipe pins. We budget insertion at SS
 as 230 ps from the port to a pipe pin and 270 ps inside a pipe. With the 5%
 late derate that is 525 ps, and the kit update's heavier wires add about 8%
-to the pipe's tree, which gives about 566 ps against the 595 ps cap. Skew is
-budgeted as 30 ps inside a pipe, 15 ps between pipe pins and 35 ps between
-top and pipe registers, which leaves 20 ps of the 100 ps in reserve. The
+to the pipe's tree, which gives about 566 ps against the 595 ps cap. Skew was
+first budgeted as 30 ps inside a pipe, 15 ps between pipe pins and 35 ps
+between top and pipe registers, with 20 ps of the 100 ps in reserve. The
+routed pipes came out at 36.2 ps and, on the 1:1.6 outline with port
+buffers, 44.0 ps at SS, while the pipe pins differ by under 8 ps and the
+top's registers sit within 9 ps of the pipe registers' mean. The split is
+therefore 45 ps inside a pipe, 15 ps between pipe pins and 30 ps between
+top and pipe registers, which leaves 10 ps in reserve. The kit update's
+wires added 1 to 2 ps to the flat skew on the first routed slice. The
 top's own registers are balanced to the pipe registers, because they
 exchange the list return and requests directly. The SRAM clock pins hang on
 the register tree, not on a separate macro tree.

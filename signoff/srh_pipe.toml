@@ -27,11 +27,18 @@ name = ["rw_*"]
 modes = ["func"]
 output_ns = [0.0, 0.46]
 
-# Top registers across the north band
+# Top registers across the north band. Their minimum is the fastest top
+# register's clock to output at FF, which the top's sign-off checks at these
+# pins through the pipe's timing model.
 [[timing.port]]
 name = ["lst_*", "tw_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = ["lst_*", "tw_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.02, 3.0]
 
 [[timing.port]]
 name = ["req_*"]

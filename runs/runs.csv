@@ -25,3 +25,6 @@ pipe_grt_3,srh_pipe,global route,,,,,,,2026-12-25,e2cb3c6,1:1.6 outline; 2108 po
 pipe_route_3,srh_pipe,detailed route,66.4,0,-5.7,0,0,5869.4,2026-12-25,d2a1306,port buffers before global placement; tree with level balancing; extracted; 53.7% utilization; skew 48.1 ps SS
 pipe_eco_2,srh_pipe,eco route,65.4,0,8.4,0,0,,2026-12-25,3c365ab,hold ECO trial on pipe_route_3: 276 hold cells on extracted wires; routed clean
 pipe_grt_4,srh_pipe,global route,32.1,0,9.7,0,,5840.3,2026-12-25,3c365ab,BUFx2 input port buffers; no level balancing; 53.4% utilization
+pipe_eco_3,srh_pipe,eco route,43.4,0,4.4,0,,,2026-12-25,3c365ab,hold ECO stage on pipe_route_4: 111 hold cells; detailed route stopped with DRT-1231 on a locked scan flop's SE pin; not used
+pipe_route_4,srh_pipe,detailed route,43.4,0,4.4,0,0,5840.3,2026-12-25,efeeebb,extracted (flow report); 53.4% utilization; skew 44.0 ps SS; rebuilt from the same inputs with byte-identical views
+pipe_final_3,srh_pipe,final,51.8,0,2.4,0,0,5840.3,2026-12-25,efeeebb,sign-off figures; SIGNOFF PASS; recorded

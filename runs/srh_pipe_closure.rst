@@ -84,3 +84,32 @@ the same error on the same pin, so the cause is the new cell's place, not
 the wires. The stage is kept as ``make pipe-eco`` outside the chain, and the
 pipe's final database comes from detailed routing as before, with its
 +4.4 ps at FF.
+
+Sign-off
+--------
+
+The first whole run on this layout failed two checks that the new minimum
+budget had moved: hold in shift mode (the shift SDC still gave ``lst_`` and
+``tw_`` a 0 ps minimum, -17.6 ps at FF on 249 endpoints) and ``sdc``
+(the port budget in ``signoff/srh_pipe.toml`` still said 0 ps). With both
+at 20 ps, the second whole run (flow of commit efeeebb, constraints of
+548d520 and budgets of the commit after it, recorded with ``--record``)
+reads::
+
+    SIGNOFF PASS srh_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+====================================== =========================================
+Figure                                 Value
+====================================== =========================================
+Setup at SS, functional                +51.8 ps (``tw_addr[0]`` to ``u_encap.source[85]``)
+Hold at FF, functional and shift       +2.4 ps (``tw_data[8]`` to ``u_sid_table.write_data[8]``)
+Hold at SS                             +7.1 ps
+Port register skew at SS               24.3 ps (limit 50 ps)
+Static drop, VDD / VSS                 0.228% / 0.231% (limit 0.3%)
+Cell area, die area                    4,390.7 um², 11,018.3 um²
+Power at TT                            21.4 mW
+====================================== =========================================
+
+The hold margin at FF stays thin, as on the first routed pipe, and the
+utilization (53.4%, ``make checks`` floorplan_pipe) is 0.4 points over
+the 53% edge of the target band.

@@ -13,48 +13,52 @@ register-ring node that writes every table.
 
 ![The routed slice: four pipes in a row, SRAM columns at the west edge, the north band above](doc/images/srh_slice_route.png)
 
-The design is **not signed off**. The pipe passes its whole sign-off
-(`SIGNOFF PASS srh_pipe`), and the RTL is frozen at commit e3add07. The
-slice top is routed and streamed with the four pipes inside, and its whole
-sign-off run (`SIGNOFF FAIL srh_slice`, 26 checks passed) fails four
-checks, all listed with their causes in `signoff/pending`:
-functional-mode scan paths to pipe 3 and one hold endpoint at FF (slack),
-the unbuffered scan-enable net of the top (electrical), VSS drop in the
-row above pipe 2 (ir), and the missing first record of its figures. Flat timing of the slice also misses setup on the list
-return into pipes 2 and 3. The kit update's ECO has not started.
+The design is **not signed off**. The pipe, rebuilt on its 1:1.6 outline
+with a port buffer on every port, passes its whole sign-off
+(`SIGNOFF PASS srh_pipe`, recorded in `runs/signoff.csv`), but stands at
+53.4% utilization, 0.4 points over the target band. The slice top is being
+rebuilt on that pipe with the fixes of its first whole run (list-return
+repeater trees, freed test enables, the scan-input false path, the grid
+halo that cut off the VSS rail above the pipes); its sign-off and the flat
+checks on the new layout have not run yet, so the top and flat figures
+below still come from the first routed slice. The kit-update copy and its
+margins table exist; the kit update's ECO has not started. The RTL is
+frozen at commit e3add07.
 
 ## Targets and results
 
-Pipe figures come from its whole sign-off run on the layout of commit
-ba26b9b with RTL e3add07 and the bench of 272de8a
-(`runs/srh_pipe_signoff.rst`). Top and flat figures come from the top's
-whole sign-off run (`build/signoff/srh_slice`) and `make checks` on the
-routed top of commit 1850eb6 (`runs/srh_slice_route.rst`).
+Pipe figures come from its whole sign-off run on the layout built by the
+flow of commit efeeebb (constraints and budgets of the commit after
+548d520), RTL e3add07 (`runs/srh_pipe_closure.rst`). Top and flat figures
+marked "first slice" come from the first routed top (commit 1850eb6,
+`runs/srh_slice_signoff.rst`) and `make checks` on it, with the pipe of
+that time (84.672 x 129.6 um); the kit-update figures from
+`make kit-margins` on the same databases.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, pipe | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup +28.2 ps, extracted | pipe sign-off |
-| Hold, pipe | 10 ps uncertainty, SS and FF | +26.6 ps at SS, +3.2 ps at FF | pipe sign-off |
-| Core clock at SS, top (pipe as its timing model) | as above | setup -91.8 ps on 11 functional-mode scan paths to pipe 3; every other path met | top sign-off |
-| Hold, top | as above | -0.5 ps at FF on 1 endpoint | top sign-off |
-| Flat timing of the slice | no negative slack | setup -172.5 ps at SS (367 endpoints, list return into pipes 2 and 3), hold -0.5 ps at FF | `make checks`, flat_timing |
-| Clock insertion, flat from `clk` | at most 595 ps | 559.1 ps at SS | `make checks`, clock_tree |
-| Clock skew, flat | at most 100 ps | 64.7 ps at SS | same |
-| Pipe clock tree | 270 ps insertion and 30 ps skew inside the pipe (plan's shares) | mean 242.7 ps, skew 36.2 ps (over its share) | pipe sign-off |
-| Static IR drop | 0.3% in a pipe, 2.2% in the top (shares of 2.5%) | pipe VDD 0.218%, VSS 0.211%; top VSS 34.5% in one row (fails) | both sign-offs |
-| DRC and LVS | no class beyond a stock block's | pass at both levels (LVS traces metal to the cells' pins) | both sign-offs |
-| SLVT share | at most 25% of cells | pipe 1.4%, top 7.2%, slice 2.2% | `make checks`, slvt_share |
-| Pipe utilization | 52% final | 52.8% (4,422 hold cells) | `make checks`, floorplan_pipe |
-| Pipe outline | 1:1.6 | 84.672 x 129.6 um (1:1.53, the nearest on the 8.64 um row grid) | same |
-| Top outline | about 2.5:1 | 426.816 x 172.8 um (2.47:1) | `make checks`, floorplan_top |
+| Core clock at SS, pipe | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup +51.8 ps, extracted | pipe sign-off |
+| Hold, pipe | 10 ps uncertainty, SS and FF | +7.1 ps at SS, +2.4 ps at FF | pipe sign-off |
+| Core clock at SS, top (pipe as its timing model) | as above | first slice: -91.8 ps on functional-mode scan paths (now a setup false path); rebuilt top: +27.5 ps at global route | top sign-off; `5_1_grt` report |
+| Hold, top | as above | first slice: -0.5 ps at FF; rebuilt top: +4.4 ps at FF at global route | same |
+| Flat timing of the slice | no negative slack | first slice: setup -172.5 ps at SS (list return into pipes 2 and 3), hold -0.5 ps at FF | `make checks`, flat_timing |
+| Clock insertion, flat from `clk` | at most 595 ps | first slice: 559.1 ps at SS; 578.2 ps with the kit update's wires | `make checks`, clock_tree; `make kit-margins` |
+| Clock skew, flat | at most 100 ps | first slice: 64.7 ps at SS; 65.6 ps with the kit update's wires | same |
+| Pipe clock tree | 270 ps insertion; skew share 45 ps (plan, from measured trees) | mean 238.1 ps, skew 44.0 ps at SS | pipe flow report `6_final_SS_clock_tree` |
+| Static IR drop | 0.3% in a pipe, 2.2% in the top (shares of 2.5%) | pipe VDD 0.228%, VSS 0.231%; first slice VSS 34.5% (rail cut off by the grid halo, fixed in the rebuilt top) | both sign-offs |
+| DRC and LVS | no class beyond a stock block's | pipe passes; first slice passed | both sign-offs |
+| SLVT share | at most 25% of cells | pipe 1.4%; first slice top 7.2%, slice 2.2% | `make checks`, slvt_share |
+| Pipe utilization | 52% final (within 1 point) | 53.44% (fails) | `make checks`, floorplan_pipe |
+| Pipe outline | 1:1.6 within 1%, at most 11,200 um² | 82.944 x 132.84 um, 1:1.602, 11,018 um² | same |
+| Top outline | 2.4 to 2.6, at most 76,500 um² | rebuilt top: 426.816 x 176.04 um, 2.42:1, 75,137 um² | top floorplan report |
 | Channels between pipes | at most 12 um | 3.456 um | same |
-| List return and requests with M4 capacitance x 1.12 | positive slack | +23.1 ps (list return to pipe 3), top view | `make checks`, bus_m4 |
-| Throughput | one header per cycle per pipe | 1000 headers per 1000 cycles, worst pipe | both sign-offs, bench run `workload` |
+| List return and requests with M4 capacitance x 1.12, flat | positive slack | first slice: list return -179.8 ps into pipe 3 (fails) | `make checks`, bus_m4 |
+| Throughput | one header per cycle per pipe | 1000 headers per 1000 cycles, worst pipe | pipe sign-off, bench run `workload` |
 | Encapsulation | one list per cycle per slice | 1000 lists per 1000 cycles | same |
 | Latency, uncontended | at most 13 cycles | 9 cycles | same |
-| Coverage | 90% of lines and branches | pipe 99.7% and 98.9%, slice 99.8% and 98.8% | both sign-offs |
-| Scan | every chain shifts | 35 chains, 32,859 flops, flush passes | `make checks`, scan_flush |
-| Cells, all levels | about 108,000 placed | 113,438 (4 x 24,321 pipe + 16,154 top, taps included) | pipe sign-off, top final report |
+| Coverage | 90% of lines and branches | pipe 99.74% and 98.88%; slice 99.8% and 98.8% (first slice) | both sign-offs |
+| Scan | every chain shifts | first slice: 35 chains, 32,859 flops, flush passes | `make checks`, scan_flush |
+| Cells, all levels | about 108,000 placed | pipe 27,147 with taps (x4); top pending | pipe final report |
 
 ## State
 
@@ -65,34 +69,33 @@ Closed:
 - The Python reference model and the generated cases in `tests/cases/`.
 - The self-checking testbench (eleven runs), with coverage, mutants and
   gate-level runs passing at both levels.
-- The pipe: synthesis, scan (8 chains of 978 and 979 flops), floorplan,
-  grid, placement, clock tree, routing, GDS, hand-off views
-  (`make pipe-views`) and its whole sign-off run, which passes.
-- The top: floorplan, scan (35 chains in all), its own clock trunk and
-  register trees, global and detailed routing with no DRC marker, fill and
-  GDS, a whole sign-off run and every own check of `make checks`.
+- The pipe on its 1:1.6 outline: port buffers on every port, a 20 ps
+  minimum budget on the inputs that top registers launch, pin limits in its
+  timing model, routing, GDS, hand-off views and a whole sign-off run that
+  passes and is recorded. A rebuild from the same inputs gave byte-identical
+  views.
+- The kit-update copy of the platform (`make kit`), the banned-cell check
+  and the margins of the first routed slice in both kits
+  (`doc/kit_update.rst`).
+- The floorplan checks at 1:1.6 within 1% and 2.4 to 2.6, and the bus
+  check measured flat, each seen to fail on a bad input.
 
-Open (each row of `signoff/pending`):
-- Functional-mode scan paths from the west edge to pipe 3 (-91.8 ps).
-  `scan_en` is 0 in that mode, so the planned fix is a setup false path
-  with the equivalence at `scan_en` 0 as its proof.
-- The top's scan-enable net has no buffer tree (1,553 pins over the slew
-  limit), because the top's flow keeps `scan_en` under case analysis.
-- VSS drop of 34.5% in the row above pipe 2.
-- Flat setup on the list return into pipes 2 and 3 (-172.5 ps): the bus
-  arrives with a 1.05 ns slew, which the pipe's timing model hides.
-- One hold endpoint at FF (-0.5 ps).
-- The top's figures are not yet recorded in `runs/signoff.csv`.
-- The top's detailed route, fill and GDS ran with the stages' own commands
-  from the first global route; `make top-gds` redoes global routing.
-- The pipe's internal skew (36.2 ps) is over its 30 ps share of the
-  100 ps, and its hold at FF (+3.2 ps) leaves little margin.
-- The slice's hand-off views were built with `make slice-views-steps` on
-  this layout (the stamped target would first redo the top's global route).
-- The kit update and its ECO.
-- The locked planned sizes (48,000 cells per pipe, 24,000 for the top) are
-  twice the specification's estimates. Nothing fails on them, and the row
-  `locked_cells` in `signoff/pending` keeps the point open.
+Open (rows of `signoff/pending`, or listed here):
+- Pipe utilization 53.44% against 52% within one point. The port buffers
+  added about 180 um² and the die-area goal of 11,200 um² leaves no taller
+  outline at 1:1.6; a core of about 11,080 um² (83.5 x 133.7 um) would hold
+  the band within the goal.
+- The pipe's hold at FF is +2.4 ps. The hold ECO stage (`make pipe-eco`)
+  took a trial layout from -5.7 to +8.4 ps, but on the present layout its
+  detailed route stops with DRT-1231 on a locked scan flop's SE pin beside a
+  new cell, so it is not in the chain.
+- The pipe's skew is 44.0 ps at SS, over the first 30 ps share; the plan's
+  split now gives the pipe 45 ps from the measured trees.
+- The rebuilt top: routing, GDS, whole sign-off, flat checks and its record
+  are running or still to run; the rows of the first slice stay in
+  `signoff/pending` until they do.
+- The list return on M2 trunks: about a quarter of the trunk length.
+- The kit update's ECO.
 
 ## Using it
 
@@ -109,6 +112,8 @@ pytest. The ASAP7 kit comes from the flow's platform folder.
 | `make pipe-signoff` | The pipe's whole sign-off run |
 | `make top-gds` | The top's clock trees, routing and GDS on the pipe's views |
 | `make slice-views` | The slice's hand-off views for chip integration |
+| `make kit kit-selftest kit-banned kit-margins` | The kit-update copy of the platform, its fail-once tests, the banned-cell census and the margins in both kits |
+| `make pipe-eco` | The pipe's hold ECO on its routed database (not in the chain, see Open) |
 | `make checks` | The own checks on the final databases (flat timing, flat clock tree, scan flush, reset, SLVT, floorplan, bus slack) |
 | `make signoff` | Every level to GDS, the sign-off command at each level, then the own checks; several hours |
 | `make top-place` | The same for the top, with the pipe as a macro |

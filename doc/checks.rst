@@ -384,45 +384,38 @@ Test                       Bad input                                            
 Results
 -------
 
-The figures below come from ``make checks`` on the routed pipe (final files
-of commit ba26b9b's layout) and the routed top (commit 1850eb6, final
-database and netlist of its detailed route run with the stages' own
-commands), with the top's SPEF extracted by ``scripts/extract_spef.tcl``.
-The log is ``build/checks/logs/``.
+The figures below come from ``make checks`` on the rebuilt pipe (1:1.6
+outline, layout of the flow of commit efeeebb) and the rebuilt top (its
+``make top-gds`` run on that pipe), with the top's SPEF extracted by
+``scripts/extract_spef.tcl``. The log is ``build/checks/logs/``, and the
+run is described in "srh_slice: rebuilt on the 1:1.6 pipe".
 
 ================================= ===================================================== ========
 Check                             Figures                                               Result
 ================================= ===================================================== ========
-Flat timing, func SS              setup -172.5 ps, 367 endpoints, list return from the  FAIL
-                                  arbiter into pipes 2 and 3; hold +24.1 ps
-Flat timing, func and shift FF    hold -0.5 ps, 1 endpoint (``u_ring.commit_list`` to   FAIL
-                                  container 1's SRAM); setup +97.0 ps
-Flat timing, shift SS             setup +405.3 ps, hold +24.1 ps                        PASS
-Clock tree, ``core_clk``          insertion 559.1 ps at SS (445.1 TT, 380.2 FF),        PASS
-                                  skew 64.7 ps at SS (58.8 TT, 54.4 FF)
-Clock tree, ``ring_clk``          insertion 117.1 ps, skew 27.2 ps at SS                PASS
+Flat timing, SS                   setup +29.1 ps, hold +13.0 ps (func); setup +441.4    PASS
+                                  ps, hold +13.0 ps (shift)
+Flat timing, FF                   hold -31.1 ps, 775 endpoints, in both modes; setup    FAIL
+                                  +227.9 ps (func)
+Clock tree, ``core_clk``          insertion 585.2 ps at SS, skew 105.8 ps at SS         FAIL
+                                  (113.8 TT, 117.3 FF)
+Clock tree, ``ring_clk``          insertion 89.2 ps at TT, skew 23.8 ps                 PASS
 Clock slew                        No SDC sets ``set_max_transition -clock_path``        N/A
-SLVT share                        pipe 1.4%, top 7.2%, slice 2.2%                       PASS
-Pipe utilization                  52.82%, within 1 point of 52%                         PASS
-Pipe outline                      84.672 x 129.6 um, 1:1.531 (under 1:1.584),           FAIL
-                                  10,973.5 um²
-Top outline and pipe places       426.816 x 172.8 um, 2.470:1, 73,753.8 um², channels   PASS
-                                  3.456 um, pipe origins on the grid
-List return, M4 x 1.12            setup -179.8 ps into pipe 3 and -94.5 ps into pipe 2  FAIL
-                                  (-172.5 and -92.1 ps with the kit's rules), +46.0
-                                  and +221.7 ps into pipes 1 and 0; hold +181.3 ps
-Requests, M4 x 1.12               setup +401.0 ps, hold +30.7 ps                        PASS
-Scan flush, pipe                  8 chains (3 of 979 flops, 5 of 978), 7,827 flops      PASS
-Scan flush, slice                 35 chains, 32,859 flops                               PASS
-Reset check, ``--stitched``       final netlists of both levels                         PASS
+SLVT share                        pipe 1.33%, top 6.04%, slice 2.05%                    PASS
+Pipe utilization and outline      53.44% (over 53%); 82.944 x 132.84 um, 1:1.602,       FAIL
+                                  11,018.3 um²
+Top outline and pipe places       426.816 x 176.04 um, 2.42:1, channels 3.456 um,       PASS
+                                  pipe origins on the grid
+List return, M4 x 1.12            setup +173.5 ps into pipe 3 (+263.3, +351.1 and       PASS
+                                  +442.1 ps into pipes 2, 1 and 0)
+Requests, M4 x 1.12               setup +408.8 ps, hold +105.5 ps                       PASS
+Scan flush, pipe                  8 chains, 7,827 flops                                 PASS
 ================================= ===================================================== ========
 
-In the top's own session, with the pipe as its Liberty model, the list
-return read +23.1 ps with M4 x 1.12, about 200 ps more than the flat slice
-gives. In the flat path the list bit leaves a BUFx5 in
-the north band and reaches the hold cell at pipe 3's ``lst_list`` pin with
-a 1.05 ns slew, after 352 ps of wire, and the hold cell then takes 462 ps.
-The pipe's macro pins carry no slew limit, so neither the top's repair nor
-its sign-off checks that slew, and the pipe's timing model does not follow
-it either. The bus needs repeaters, or a slew limit at the pipe's pins in
-the top's flow.
+The list return lost 350 ps of its miss to the repeater trees and the
+pipes' port buffers: on the first routed slice it read -179.8 ps flat into
+pipe 3, where the bus reached the pipe's input hold cells with a 1.05 ns
+slew. The flat clock misses come from the routed clock trunk (the pipe
+pins spread by 37.5 ps, and the top's flops sit about 50 ps after the
+pipes'), which the top's own sign-off does not see through the pipes'
+timing models.

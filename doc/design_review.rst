@@ -7,21 +7,19 @@ concrete cases. A second reading of the architecture against the
 requirements added cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it.
 The last column says whether that test or run has passed yet, on the
-frozen RTL (commit e3add07), the pipe's whole sign-off run and the top's
-first whole run and own checks on the routed slice (``runs/srh_pipe_signoff.rst``,
-``runs/srh_slice_signoff.rst``). "Partly" means that part of the coverage
-has passed. DR-3's gate-level runs pass from three random starts and from
-all ones on the synthesized and final netlists of both levels. DR-4 has
-passed inside the pipe (0.22% per rail) and in the top's VDD (0.60%), and
-fails in the top's VSS (34.5% in the row above pipe 2). DR-5's north band
-carries its wires on the global route (M4 at most 45% of its tracks, M6 at
-most 37%) and the list return keeps +23.1 ps with M4 x 1.12 in the top's
-own view, but flat timing misses on the list return into pipes 2 and 3
-because of the bus's slew at the pipes' pins. DR-6 passes flat: 559.1 ps of
-insertion and 64.7 ps of skew at SS. DR-9 passes the top's crossings check
-with the chains in. DR-10 is held by the top floorplan check. DR-11 was
-measured: the top has 16,154 cells of its own after routing, 6,832 of them
-port buffers, against the 12,000 planned.
+frozen RTL (commit e3add07), the pipe's whole sign-off run on its 1:1.6
+outline, and the rebuilt top's whole sign-off run and own checks
+("srh_pipe: outline at 1:1.6, port buffers on every port" and "srh_slice:
+rebuilt on the 1:1.6 pipe" in ``runs/``). "Partly" means that part of the
+coverage has passed. DR-3's gate-level runs pass from three random starts
+and from all ones on the synthesized and final netlists of both levels.
+DR-4 passes at both levels (pipe 0.23% per rail, top 0.59% VDD and 1.51%
+VSS). DR-5 passes: global routing cleared without overflow, and flat with
+M4 x 1.12 the list return keeps +173.5 ps and the requests +408.8 ps. DR-6
+has failed on the rebuilt slice: insertion is 585.2 ps but the routed clock
+trunk gives 105.8 ps of flat skew. DR-11 was measured: the rebuilt top has
+18,521 cells of its own, 6,832 of them port buffers and 2,176 bus
+repeaters, against the 12,000 planned.
 
 Findings
 --------
@@ -58,20 +56,20 @@ Findings
      - serious
      - The top SRAM columns (about 3 W/mm²) exceed a 2.0% IR share
      - 0.3% pipe and 2.2% top; bumps as 16 um pads on a 40 um lattice; wider M8 and M9 straps over the SRAMs
-     - sign-off ``ir`` at both levels
-     - partly
+     - sign-off ``ir`` at both levels (pipe and rebuilt top runs)
+     - passed
    * - DR-5
      - moderate
      - The north band cannot carry its 570 east-west wires on M6 alone, and a mid-band register doubles the load
      - one east-running return bus, no repeater register, M4 and M6 at half their tracks, slack kept for the kit update's 12% on M4
-     - top global-route congestion, list and request slack with M4 x 1.12
-     - partly
+     - top global-route congestion; ``make checks`` bus_m4, flat with M4 x 1.12
+     - passed
    * - DR-6
      - moderate
      - 250 + 300 ps of insertion with the late derate gives 609 ps, over 595; 40 + 20 + 40 ps of skew spends the whole 100 ps
-     - 230 + 270 ps, skew 30 + 15 + 35 ps with 20 ps in reserve, judged after the kit update
-     - flat insertion and skew script
-     - passed
+     - 230 + 270 ps; skew split from the measured trees as 45 + 15 + 30 ps with 10 ps in reserve, judged after the kit update
+     - ``make checks`` clock_tree, flat insertion and skew
+     - failed (skew 105.8 ps)
    * - DR-7
      - moderate
      - Resets are seen late across domains, a short pulse can pass unseen, and no minimum lengths were given
@@ -94,14 +92,14 @@ Findings
      - minor
      - An 88 um pipe pitch puts pipes 1 to 3 off the top's tracks
      - pitch and origins on 1.728 um in x and 8.64 um in y
-     - floorplan check script
-     - partly
+     - ``make checks`` floorplan_top
+     - passed
    * - DR-11
      - minor
      - The top's port buffers alone are about 6,500 cells, and four top chains of 1,100 flops would need flops the function lacks
      - top chains follow the real flop count (three); the top's count is measured and the size corrected
-     - first synthesis and placement
-     - partly
+     - top final report of the rebuilt top
+     - passed
    * - R2-1
      - serious
      - A NEXT-C-SID header with SL 0 and C-SIDs left becomes an exception instead of advancing; REPLACE-C-SID alike

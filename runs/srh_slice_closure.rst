@@ -1,0 +1,76 @@
+srh_slice: rebuilt on the 1:1.6 pipe
+====================================
+
+The top was rebuilt with ``make top-gds slice-views`` (flow of commit
+efeeebb) on the signed-off pipe of ``runs/srh_pipe_closure.rst``: a
+426.816 x 176.04 um outline (2.42:1), the flow SDC that frees ``scan_en``
+and ``scan_mode``, repeater trees on the list return and table writes, the
+macro grid halo of 0.27 um, and a 20 ps hold margin at global route. The
+stages ran on 8 threads and detailed routing on 12; detailed routing ended
+after 11 iterations with one marker left.
+
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run (``--record``) and ``make checks`` on this layout:
+
+===================================== ============================================== ========
+Check                                 Figures                                        Result
+===================================== ============================================== ========
+Setup and hold, top with pipe models  every mode and corner met; the rows of the     PASS
+                                      first slice now match nothing
+Electrical                            1 pin over the pipe model's 150 ps:            FAIL
+                                      ``u_pipe2/lst_list[127]``, 156.6 ps at SS
+Routing                               1 Metal Spacing marker on M3, VSS and          FAIL
+                                      ``net8499`` at (44.721, 119.904) um
+Static drop                           VDD 0.59%, VSS 1.51% (top share 2.2%)          PASS
+Crossings, equivalence, LVS, bench    as before                                      PASS
+List return and requests, M4 x 1.12   list return +173.5 ps into pipe 3 (was         PASS
+(flat)                                -179.8 ps), requests +408.8 ps
+Flat timing, SS                       setup +29.1 ps, hold +13.0 ps                  PASS
+Flat timing, FF                       hold -31.1 ps, 775 endpoints                   FAIL
+Flat clock tree, SS                   insertion 585.2 ps, skew 105.8 ps              FAIL
+SLVT share                            pipe 1.33%, top 6.04%, slice 2.05%             PASS
+Top outline                           2.42:1, channels 3.456 um, origins on grid     PASS
+===================================== ============================================== ========
+
+Clock tree on routed wires
+--------------------------
+
+The trees met their plan on placement wires and left it on routed ones.
+From the top's clock reports:
+
+====================== ========================== ==========================
+Figure at SS           After the tree (4_1_cts)   Global route (5_1_grt)
+====================== ========================== ==========================
+Pipe pins, spread      7.5 ps                     37.5 ps
+Pipe pins, mean        280.7 ps                   293.6 ps
+Top flops from pipes'  +9.5 ps                    +59.0 ps
+====================== ========================== ==========================
+
+Flat, the pipes' flops reach from 500.2 ps (pipe 3) to 531.8 ps (pipe 0)
+on average, and the top's flops 563.1 ps, so the top registers are clocked
+about 50 ps after the pipes'. That is the flat skew (105.8 ps) and the
+flat hold misses at FF, where inputs timed against the mean arrival meet
+top and pipe 0 and 1 registers that are clocked late (for example
+``scan_in[32]`` to ``u_ring.commit_list[398]``, -31.1 ps, and
+``hdr0_data[717]`` into pipe 0, -16.8 ps). The top's own sign-off, with the
+pipes as timing models, does not see this, because the models carry each
+pipe's internal insertion but not the spread of the routed trunk. On the
+first slice the same trees kept 8 ps between the pipe pins.
+
+The new north band holds 2,176 BUFx12f repeaters and the bus trunks, and
+the clock trunk runs along the top of the same band. The likely cause is
+that the trunk and the register tree's upper levels lost their layers or
+took detours there on routed wires; this was not traced to a net. The next
+run should route the clock nets first with their non-default rule and
+check the trunk's stage delays at global route against the tree's
+estimate before detailed routing.
+
+What is left
+------------
+
+The single slew miss and the marker are small ECO items on the routed
+database. The clock trunk needs a new run from the tree. Insertion is
+585.2 ps against 595 ps, and the kit update added 19 ps on the first
+slice, so the trunk's margin has to grow as well.

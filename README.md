@@ -16,53 +16,61 @@ register-ring node that writes every table.
 The design is **not signed off**. The pipe, rebuilt on its 1:1.6 outline
 with a port buffer on every port, passes its whole sign-off
 (`SIGNOFF PASS srh_pipe`, recorded in `runs/signoff.csv`), but stands at
-53.4% utilization, 0.4 points over the target band. The slice top is being
-rebuilt on that pipe with the fixes of its first whole run (list-return
-repeater trees, freed test enables, the scan-input false path, the grid
-halo that cut off the VSS rail above the pipes); its sign-off and the flat
-checks on the new layout have not run yet, so the top and flat figures
-below still come from the first routed slice. The kit-update copy and its
-margins table exist; the kit update's ECO has not started. The RTL is
-frozen at commit e3add07.
+53.4% utilization, 0.4 points over the target band. The slice top was
+rebuilt on that pipe with repeater trees on the list return, freed test
+enables, the scan-input false path and a grid that reaches every rail. Its
+whole sign-off now fails only on one pin's slew (156.6 ps against the pipe
+model's 150 ps) and one routing marker, and the list return keeps +173.5 ps
+flat with M4 x 1.12. Flat timing still misses hold at FF (-31.1 ps) and the
+flat skew is 105.8 ps, because the routed clock trunk clocks the top's
+registers about 50 ps after the pipes'. The kit-update copy and its margins
+table exist; the kit update's ECO has not started. The RTL is frozen at
+commit e3add07.
 
 ## Targets and results
 
 Pipe figures come from its whole sign-off run on the layout built by the
 flow of commit efeeebb (constraints and budgets of the commit after
 548d520), RTL e3add07 (`runs/srh_pipe_closure.rst`). Top and flat figures
-marked "first slice" come from the first routed top (commit 1850eb6,
-`runs/srh_slice_signoff.rst`) and `make checks` on it, with the pipe of
-that time (84.672 x 129.6 um); the kit-update figures from
-`make kit-margins` on the same databases.
+come from the rebuilt top (`make top-gds` with the flow of efeeebb), its
+whole sign-off run and `make checks` on it (`runs/srh_slice_closure.rst`).
+The kit-update figures come from `make kit-margins` on the first routed
+slice (commit 1850eb6, pipe of that time).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, pipe | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup +51.8 ps, extracted | pipe sign-off |
 | Hold, pipe | 10 ps uncertainty, SS and FF | +7.1 ps at SS, +2.4 ps at FF | pipe sign-off |
-| Core clock at SS, top (pipe as its timing model) | as above | first slice: -91.8 ps on functional-mode scan paths (now a setup false path); rebuilt top: +27.5 ps at global route | top sign-off; `5_1_grt` report |
-| Hold, top | as above | first slice: -0.5 ps at FF; rebuilt top: +4.4 ps at FF at global route | same |
-| Flat timing of the slice | no negative slack | first slice: setup -172.5 ps at SS (list return into pipes 2 and 3), hold -0.5 ps at FF | `make checks`, flat_timing |
-| Clock insertion, flat from `clk` | at most 595 ps | first slice: 559.1 ps at SS; 578.2 ps with the kit update's wires | `make checks`, clock_tree; `make kit-margins` |
-| Clock skew, flat | at most 100 ps | first slice: 64.7 ps at SS; 65.6 ps with the kit update's wires | same |
+| Core clock at SS, top (pipe as its timing model) | as above | met in every mode and corner | top sign-off |
+| Hold, top | as above | met in every mode and corner | top sign-off |
+| Flat timing of the slice | no negative slack | setup +29.1 ps, hold +13.0 ps at SS; hold -31.1 ps at FF (775 endpoints, fails) | `make checks`, flat_timing |
+| Clock insertion, flat from `clk` | at most 595 ps | 585.2 ps at SS; the first slice read 559.1 ps, and 578.2 ps with the kit update's wires | `make checks`, clock_tree; `make kit-margins` |
+| Clock skew, flat | at most 100 ps | 105.8 ps at SS (fails); the first slice read 64.7 ps, and 65.6 ps with the kit update's wires | same |
 | Pipe clock tree | 270 ps insertion; skew share 45 ps (plan, from measured trees) | mean 238.1 ps, skew 44.0 ps at SS | pipe flow report `6_final_SS_clock_tree` |
-| Static IR drop | 0.3% in a pipe, 2.2% in the top (shares of 2.5%) | pipe VDD 0.228%, VSS 0.231%; first slice VSS 34.5% (rail cut off by the grid halo, fixed in the rebuilt top) | both sign-offs |
-| DRC and LVS | no class beyond a stock block's | pipe passes; first slice passed | both sign-offs |
-| SLVT share | at most 25% of cells | pipe 1.4%; first slice top 7.2%, slice 2.2% | `make checks`, slvt_share |
+| Static IR drop | 0.3% in a pipe, 2.2% in the top (shares of 2.5%) | pipe VDD 0.228%, VSS 0.231%; top VDD 0.59%, VSS 1.51% (`doc/images/srh_slice_ir_*.png`) | both sign-offs |
+| DRC and LVS | no class beyond a stock block's | pipe passes; top LVS passes, one M3 spacing marker left by routing | both sign-offs |
+| SLVT share | at most 25% of cells | pipe 1.33%, top 6.04%, slice 2.05% | `make checks`, slvt_share |
 | Pipe utilization | 52% final (within 1 point) | 53.44% (fails) | `make checks`, floorplan_pipe |
 | Pipe outline | 1:1.6 within 1%, at most 11,200 um² | 82.944 x 132.84 um, 1:1.602, 11,018 um² | same |
-| Top outline | 2.4 to 2.6, at most 76,500 um² | rebuilt top: 426.816 x 176.04 um, 2.42:1, 75,137 um² | top floorplan report |
+| Top outline | 2.4 to 2.6, at most 76,500 um² | 426.816 x 176.04 um, 2.42:1, 75,137 um² | `make checks`, floorplan_top |
 | Channels between pipes | at most 12 um | 3.456 um | same |
-| List return and requests with M4 capacitance x 1.12, flat | positive slack | first slice: list return -179.8 ps into pipe 3 (fails) | `make checks`, bus_m4 |
+| List return and requests with M4 capacitance x 1.12, flat | positive slack | list return +173.5 ps into pipe 3 (first slice -179.8 ps), requests +408.8 ps | `make checks`, bus_m4 |
 | Throughput | one header per cycle per pipe | 1000 headers per 1000 cycles, worst pipe | pipe sign-off, bench run `workload` |
 | Encapsulation | one list per cycle per slice | 1000 lists per 1000 cycles | same |
 | Latency, uncontended | at most 13 cycles | 9 cycles | same |
-| Coverage | 90% of lines and branches | pipe 99.74% and 98.88%; slice 99.8% and 98.8% (first slice) | both sign-offs |
-| Scan | every chain shifts | first slice: 35 chains, 32,859 flops, flush passes | `make checks`, scan_flush |
-| Cells, all levels | about 108,000 placed | pipe 27,147 with taps (x4); top pending | pipe final report |
+| Coverage | 90% of lines and branches | pipe 99.74% and 98.88%; slice from its sign-off run | both sign-offs |
+| Scan | every chain shifts | pipe 8 chains, 7,827 flops, flush passes | `make checks`, scan_flush |
+| Cells, all levels | about 108,000 placed | 127,109 (4 x 27,147 pipe + 18,521 top, taps included) | both final reports |
 
 ## State
 
 Closed:
+- The slice top on the new pipe: floorplan at 2.42:1, freed test enables
+  with buffered trees (the electrical miss of 1,553 pins is gone), the
+  scan-input setup false path (listed as a static crossing), a grid that
+  reaches every rail (VSS drop from 34.5% to 1.51%), repeater trees on the
+  list return (flat +173.5 ps with M4 x 1.12), routing, GDS and a whole
+  sign-off run in which slack, IR, LVS, crossings and equivalence pass.
 - The interface specification, the plan, the integration notes and the
   design review table (`doc/`).
 - The RTL of both levels, hand-written and frozen at commit e3add07.
@@ -91,9 +99,13 @@ Open (rows of `signoff/pending`, or listed here):
   new cell, so it is not in the chain.
 - The pipe's skew is 44.0 ps at SS, over the first 30 ps share; the plan's
   split now gives the pipe 45 ps from the measured trees.
-- The rebuilt top: routing, GDS, whole sign-off, flat checks and its record
-  are running or still to run; the rows of the first slice stay in
-  `signoff/pending` until they do.
+- Flat hold at FF (-31.1 ps, 775 endpoints) and flat skew (105.8 ps at
+  SS): on routed wires the clock trunk spreads the pipe pins by 37.5 ps and
+  clocks the top's registers about 50 ps after the pipes', where the
+  tree's own estimate had 7.5 and 9.5 ps. Flat insertion is 585.2 ps,
+  10 ps under the cap, and the kit update added 19 ps on the first slice.
+- One pipe input over the model's 150 ps slew (`u_pipe2/lst_list[127]`,
+  156.6 ps) and one M3 spacing marker in the top's routing.
 - The list return on M2 trunks: about a quarter of the trunk length.
 - The kit update's ECO.
 

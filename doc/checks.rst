@@ -410,6 +410,8 @@ List return, M4 x 1.12            setup +173.5 ps into pipe 3 (+263.3, +351.1 an
                                   +442.1 ps into pipes 2, 1 and 0)
 Requests, M4 x 1.12               setup +408.8 ps, hold +105.5 ps                       PASS
 Scan flush, pipe                  8 chains, 7,827 flops                                 PASS
+Scan flush, slice                 35 chains, 32,859 flops                               PASS
+Reset check, ``--stitched``       final netlists of both levels                         PASS
 ================================= ===================================================== ========
 
 The list return lost 350 ps of its miss to the repeater trees and the

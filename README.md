@@ -59,7 +59,7 @@ slice (commit 1850eb6, pipe of that time).
 | Encapsulation | one list per cycle per slice | 1000 lists per 1000 cycles | same |
 | Latency, uncontended | at most 13 cycles | 9 cycles | same |
 | Coverage | 90% of lines and branches | pipe 99.74% and 98.88%; slice from its sign-off run | both sign-offs |
-| Scan | every chain shifts | pipe 8 chains, 7,827 flops, flush passes | `make checks`, scan_flush |
+| Scan | every chain shifts | 35 chains, 32,859 flops, flush passes on the rebuilt slice | `make checks`, scan_flush |
 | Cells, all levels | about 108,000 placed | 127,109 (4 x 27,147 pipe + 18,521 top, taps included) | both final reports |
 
 ## State

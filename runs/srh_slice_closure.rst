@@ -74,3 +74,32 @@ The single slew miss and the marker are small ECO items on the routed
 database. The clock trunk needs a new run from the tree. Insertion is
 585.2 ps against 595 ps, and the kit update added 19 ps on the first
 slice, so the trunk's margin has to grow as well.
+
+Margins under the kit update
+----------------------------
+
+``make kit-margins`` on the same routed databases (extraction with the
+installed rules and with the updated copy, whose M1 to M5 capacitance is
+x1.12; wire capacitance rose 11.96% in the pipe and 10.36% in the top),
+flat, functional mode:
+
+======================================= ======== ========== ========
+Figure (ps)                             Kit      Updated    Change
+======================================= ======== ========== ========
+List return, setup at SS                +183.8   +153.1     -30.7
+Requests, setup at SS                   +411.4   +391.2     -20.2
+Segment select (E3 registers), setup    +216.0   +196.0     -20.0
+Segment unit, other registers, setup    +224.1   +196.4     -27.7
+Worst other path, setup at SS           +29.1    -1.0       -30.1
+Requests, hold at FF                    +19.6    +16.1      -3.5
+Segment select, hold at FF              +8.8     +9.2       +0.4
+Worst other path, hold at FF            -31.1    -35.2      -4.1
+Flat insertion at SS                    585.2    610.9      +25.7
+Flat skew at SS                         105.8    116.9      +11.1
+======================================= ======== ========== ========
+
+The buses keep their margin under the update. The clock does not: the
+routed trunk already leaves insertion 10 ps under the 595 ps cap, and the
+heavier wires take it 16 ps over, so the trunk must be rebuilt with
+margin before the ECO. The worst other setup path under the update is a
+scan output of pipe 3 (``scan_out[31]``) in functional mode.

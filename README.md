@@ -34,8 +34,8 @@ flow of commit efeeebb (constraints and budgets of the commit after
 548d520), RTL e3add07 (`runs/srh_pipe_closure.rst`). Top and flat figures
 come from the rebuilt top (`make top-gds` with the flow of efeeebb), its
 whole sign-off run and `make checks` on it (`runs/srh_slice_closure.rst`).
-The kit-update figures come from `make kit-margins` on the first routed
-slice (commit 1850eb6, pipe of that time).
+The kit-update figures come from `make kit-margins` on the same routed
+databases.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,8 +44,8 @@ slice (commit 1850eb6, pipe of that time).
 | Core clock at SS, top (pipe as its timing model) | as above | met in every mode and corner | top sign-off |
 | Hold, top | as above | met in every mode and corner | top sign-off |
 | Flat timing of the slice | no negative slack | setup +29.1 ps, hold +13.0 ps at SS; hold -31.1 ps at FF (775 endpoints, fails) | `make checks`, flat_timing |
-| Clock insertion, flat from `clk` | at most 595 ps | 585.2 ps at SS; the first slice read 559.1 ps, and 578.2 ps with the kit update's wires | `make checks`, clock_tree; `make kit-margins` |
-| Clock skew, flat | at most 100 ps | 105.8 ps at SS (fails); the first slice read 64.7 ps, and 65.6 ps with the kit update's wires | same |
+| Clock insertion, flat from `clk` | at most 595 ps | 585.2 ps at SS; 610.9 ps with the kit update's wires (fails) | `make checks`, clock_tree; `make kit-margins` |
+| Clock skew, flat | at most 100 ps | 105.8 ps at SS (fails); 116.9 ps with the kit update's wires | same |
 | Pipe clock tree | 270 ps insertion; skew share 45 ps (plan, from measured trees) | mean 238.1 ps, skew 44.0 ps at SS | pipe flow report `6_final_SS_clock_tree` |
 | Static IR drop | 0.3% in a pipe, 2.2% in the top (shares of 2.5%) | pipe VDD 0.228%, VSS 0.231%; top VDD 0.59%, VSS 1.51% (`doc/images/srh_slice_ir_*.png`) | both sign-offs |
 | DRC and LVS | no class beyond a stock block's | pipe passes; top LVS passes, one M3 spacing marker left by routing | both sign-offs |
@@ -54,7 +54,7 @@ slice (commit 1850eb6, pipe of that time).
 | Pipe outline | 1:1.6 within 1%, at most 11,200 um² | 82.944 x 132.84 um, 1:1.602, 11,018 um² | same |
 | Top outline | 2.4 to 2.6, at most 76,500 um² | 426.816 x 176.04 um, 2.42:1, 75,137 um² | `make checks`, floorplan_top |
 | Channels between pipes | at most 12 um | 3.456 um | same |
-| List return and requests with M4 capacitance x 1.12, flat | positive slack | list return +173.5 ps into pipe 3 (first slice -179.8 ps), requests +408.8 ps | `make checks`, bus_m4 |
+| List return and requests with M4 capacitance x 1.12, flat | positive slack | list return +173.5 ps into pipe 3 (first slice -179.8 ps), requests +408.8 ps; with all of the kit update's wires +153.1 and +391.2 ps | `make checks`, bus_m4; `make kit-margins` |
 | Throughput | one header per cycle per pipe | 1000 headers per 1000 cycles, worst pipe | pipe sign-off, bench run `workload` |
 | Encapsulation | one list per cycle per slice | 1000 lists per 1000 cycles | same |
 | Latency, uncontended | at most 13 cycles | 9 cycles | same |
@@ -83,8 +83,8 @@ Closed:
   passes and is recorded. A rebuild from the same inputs gave byte-identical
   views.
 - The kit-update copy of the platform (`make kit`), the banned-cell check
-  and the margins of the first routed slice in both kits
-  (`doc/kit_update.rst`).
+  and the margins of the rebuilt slice in both kits (`doc/kit_update.rst`,
+  "srh_slice: rebuilt on the 1:1.6 pipe" in `runs/`).
 - The floorplan checks at 1:1.6 within 1% and 2.4 to 2.6, and the bus
   check measured flat, each seen to fail on a bad input.
 
@@ -103,7 +103,7 @@ Open (rows of `signoff/pending`, or listed here):
   SS): on routed wires the clock trunk spreads the pipe pins by 37.5 ps and
   clocks the top's registers about 50 ps after the pipes', where the
   tree's own estimate had 7.5 and 9.5 ps. Flat insertion is 585.2 ps,
-  10 ps under the cap, and the kit update added 19 ps on the first slice.
+  10 ps under the cap, and 610.9 ps with the kit update's wires.
 - One pipe input over the model's 150 ps slew (`u_pipe2/lst_list[127]`,
   156.6 ps) and one M3 spacing marker in the top's routing.
 - The list return on M2 trunks: about a quarter of the trunk length.

@@ -28,3 +28,8 @@ pipe_grt_4,srh_pipe,global route,32.1,0,9.7,0,,5840.3,2026-12-25,3c365ab,BUFx2 i
 pipe_eco_3,srh_pipe,eco route,43.4,0,4.4,0,,,2026-12-25,3c365ab,hold ECO stage on pipe_route_4: 111 hold cells; detailed route stopped with DRT-1231 on a locked scan flop's SE pin; not used
 pipe_route_4,srh_pipe,detailed route,43.4,0,4.4,0,0,5840.3,2026-12-25,efeeebb,extracted (flow report); 53.4% utilization; skew 44.0 ps SS; rebuilt from the same inputs with byte-identical views
 pipe_final_3,srh_pipe,final,51.8,0,2.4,0,0,5840.3,2026-12-25,efeeebb,sign-off figures; SIGNOFF PASS; recorded
+slice_place_3,srh_slice,placement,47.1,0,,0,,51426.5,2026-12-25,efeeebb,1:1.6 pipes; 426.816 x 176.04 um; bus repeater trees (2176 BUFx12f); test enables free in the flow SDC
+slice_cts_3,srh_slice,clock tree,49.2,0,8.8,,,,2026-12-25,efeeebb,placement wires; pipe pins within 7.5 ps; top flops +9.5 ps SS from the pipe flops; 791 hold cells
+slice_grt_2,srh_slice,global route,27.5,0,4.4,0,,,2026-12-25,efeeebb,after repair; hold at FF short of the 20 ps margin; pipe pins spread 37.5 ps and top flops +59 ps on routed-estimate wires
+slice_route_3,srh_slice,detailed route,,,,0,1,,2026-12-25,efeeebb,12 threads; 11 iterations; one M3 spacing marker left
+slice_final_2,srh_slice,final,,,,0,1,51770.3,2026-12-25,efeeebb,sign-off: slack met in every mode and corner; 1 pin over the model's 150 ps slew; IR 0.59/1.51%; flat hold -31.1 ps FF and skew 105.8 ps

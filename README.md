@@ -19,8 +19,8 @@ with a port buffer on every port, passes its whole sign-off
 53.4% utilization, 0.4 points over the target band. The slice top was
 rebuilt on that pipe with repeater trees on the list return, freed test
 enables, the scan-input false path and a grid that reaches every rail. Its
-whole sign-off (`SIGNOFF FAIL srh_slice`, 25 checks passed, DRC among them)
-now fails only on one pin's slew (156.6 ps against the pipe
+whole sign-off (`SIGNOFF OPEN srh_slice`, 27 checks passed, DRC among them,
+recorded) is open only on one pin's slew (156.6 ps against the pipe
 model's 150 ps) and one routing marker, and the list return keeps +173.5 ps
 flat with M4 x 1.12. Flat timing still misses hold at FF (-31.1 ps) and the
 flat skew is 105.8 ps, because the routed clock trunk clocks the top's

@@ -20,9 +20,11 @@ GROWTH_ALLOWED = 1.20
 ASPECT = 1.6
 ASPECT_RANGE = (1.584, 1.616)
 AREA_LIMIT = 11200.0
-# The width keeps the top's 1.728 um grid. The height steps by two rows
-# (0.54 um), because steps of 8.64 um cannot meet 1:1.6 within 1%.
-GRID_X = 1.728
+# The width is a whole number of placement sites (0.054 um) and of M1, M3
+# and M5 tracks (0.036, 0.036 and 0.048 um), so steps of 0.864 um; the
+# pipes' origins, not their width, keep the top's grid. The height steps by
+# two rows (0.54 um), because steps of 8.64 um cannot meet 1:1.6 within 1%.
+GRID_X = 0.864
 ROW_PAIR = 0.54
 PIN_LAYERS = {"M3", "M5"}
 MIN_ROUTING_LAYER = "M2"

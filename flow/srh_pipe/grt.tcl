@@ -48,11 +48,13 @@ write_db $build/5_1_grt.odb
 report_stage 5_1_grt
 report_corner_slack 5_1_grt {slow fast}
 report_clock_tree 5_1_grt {slow fast}
-report_congestion 5_1_grt {}
 
-# Detailed routing starts only near timing closure
+# Detailed routing starts only near timing closure. The slack is read before
+# the congestion report, whose fresh global route is not the one saved (it
+# read 32 ps less hold on one rebuild).
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+report_congestion 5_1_grt {}
 if {$setup_wns < $route_setup_floor || $hold_wns < $route_hold_floor} {
   error [format "global route: setup WNS %.1f ps, hold WNS %.1f ps, below the floors for detailed routing" \
     $setup_wns $hold_wns]

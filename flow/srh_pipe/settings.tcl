@@ -7,9 +7,10 @@ set func_sdc constraints/srh_pipe_func.sdc
 set flow_sdc constraints/srh_pipe_flow.sdc
 set views_sdc constraints/srh_pipe_views.sdc
 
-# Outline, on the top's grid of 1.728 by 8.64 (see flow/srh_pipe/README.md)
-set die_width 82.944
-set die_height 132.84
+# Outline (see flow/srh_pipe/README.md): width on the 0.864 um grid, height
+# in pairs of rows
+set die_width 83.808
+set die_height 133.38
 set core_margin_y 0.54
 set site asap7sc7p5t
 set target_utilization 0.52

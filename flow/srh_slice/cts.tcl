@@ -18,43 +18,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_wire_rc -clock -layer M5
 
-proc place_at {inst x y} {
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-}
-
-proc new_buffer {master name input output x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  place_at $inst $x $y
-  return $inst
-}
-
-proc centre {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
-# A chain of count delay buffers from net source to the sink pins, stacked
-# beside (x, y); with no chain the sinks sit on source itself
-proc delay_chain {name source sinks count x y} {
-  global block clock_delay_buffer
-  for {set index 0} {[set inst [$block findInst ${name}_delay_buffer_$index]] ne "NULL"} {incr index} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy [$block findNet ${name}_delay_net_$index]
-  }
-  set net $source
-  for {set index 0} {$index < $count} {incr index} {
-    set next [odb::dbNet_create $block ${name}_delay_net_$index]
-    new_buffer $clock_delay_buffer ${name}_delay_buffer_$index $net $next $x [expr {$y + 0.27 * $index}]
-    set net $next
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
+source flow/srh_slice/clock_chains.tcl
 
 # The chain length that leaves the least error, where measure gives the delay
 # still wanted in ps. Each next length is the last one corrected by its error
@@ -172,29 +136,66 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# Trunk to the pipes, from the root buffer's net
+# Trunk to the pipes, from the root buffer's net. Every stage drives one
+# point-to-point wire of at most trunk_step, except the last, which forks to
+# the two pipes of a pair. A fork at the trunk's end (about 200 um and three
+# loads) gave 62 to 73 ps of wire delay and 210 ps of slew on routed wires,
+# where the placement estimate saw a few ps between the pipe pins.
 set pipe_pins [lsort -real -index 1 [lmap iterm $pipe_clocks {list $iterm {*}[centre $iterm]}]]
 set pin_y [lindex $pipe_pins 0 2]
 set trunk_y [expr {max($port_y, $pin_y + $trunk_rise)}]
 set middle_x [expr {([lindex $pipe_pins 0 1] + [lindex $pipe_pins end 1]) / 2}]
 set spans [expr {int(ceil(($middle_x - $root_x) / $trunk_step))}]
 set net $root_net
+set trunk_nets [list $root_net]
+set trunk_xs [list $root_x]
 for {set index 1} {$index <= $spans} {incr index} {
   set next [odb::dbNet_create $block clk_trunk_$index]
   set x [expr {$root_x + ($middle_x - $root_x) * $index / $spans}]
   new_buffer $trunk_buffer clk_trunk_buffer_$index $net $next $x $trunk_y
+  lappend trunk_nets $next
+  lappend trunk_xs $x
   set net $next
 }
+
+# A line of repeaters from net source, one at (x0, y0), one at (x, y) and
+# as many between as keep every span under trunk_step, first along x and then
+# along y; returns the last one's output net
+proc repeater_line {name source x0 y0 x y} {
+  global trunk_buffer trunk_step block
+  set run [expr {abs($x - $x0)}]
+  set length [expr {$run + abs($y - $y0)}]
+  set spans [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set net $source
+  for {set index 0} {$index <= $spans} {incr index} {
+    set along [expr {$length * $index / $spans}]
+    if {$along <= $run} {
+      set px [expr {$x0 + ($x > $x0 ? $along : -$along)}]
+      set py $y0
+    } else {
+      set px $x
+      set py [expr {$y0 + ($y > $y0 ? 1 : -1) * ($along - $run)}]
+    }
+    set next [odb::dbNet_create $block ${name}_$index]
+    new_buffer $trunk_buffer ${name}_buffer_$index $net $next $px $py
+    set net $next
+  }
+  return $net
+}
+
+# The trunk's end feeds one line a pair, and each line's last buffer sits
+# over the middle of its pair and drives both clk pins.
 foreach side {0 1} {
   set pair [lrange $pipe_pins [expr {2 * $side}] [expr {2 * $side + 1}]]
   set x [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2}]
-  set branch [odb::dbNet_create $block clk_pipes_$side]
-  new_buffer $trunk_buffer clk_pipes_buffer_$side $net $branch $x [expr {$pin_y + $trunk_rise}]
+  set start_x [expr {$middle_x + ($side ? 1.0 : -1.0)}]
+  set branch [repeater_line clk_pipes_$side $net $start_x [expr {$trunk_y - 0.54}] \
+    $x [expr {$pin_y + $trunk_rise}]]
   foreach pin $pair {
     [lindex $pin 0] connect $branch
   }
 }
-puts [format "clock: trunk at y %.2f um, %d repeaters to x %.2f um, then one buffer over each pair of pipes" \
+puts [format "clock: trunk at y %.2f um, %d repeaters to x %.2f um, then a line of repeaters to each pair of pipes" \
   $trunk_y $spans $middle_x]
 
 # Delay still wanted in front of the registers' tree: the pipes' flops (pipe
@@ -207,36 +208,39 @@ proc register_error {} {
   return [expr {$pins + [pipe_insertion SS] - $flops}]
 }
 
-# The registers' tree is fed from the trunk itself, by a tap buffer beside the
-# first pair's buffer, so that the trunk's wire-bound stages, which scale from
-# SS to FF unlike cells, are common to the top's and the pipes' registers. The
-# tap moves up the trunk while the registers would be later than the pipes'
-# with no chain, and the chain stands beside the tree's first buffer.
-set trunk_nets [list $root_net]
-for {set index 1} {$index <= $spans} {incr index} {
-  lappend trunk_nets [$block findNet clk_trunk_$index]
-}
-lassign [centre [[$block findInst clk_pipes_buffer_0] findITerm A]] tap_x tap_y
-set tap_net [odb::dbNet_create $block clk_regs_tap]
-set tap [new_buffer $trunk_buffer clk_regs_tap_buffer [lindex $trunk_nets end] $tap_net \
-  [expr {$tap_x - 2.0}] $tap_y]
+# The registers' tree is fed from a trunk net by a line of repeaters that
+# starts beside the net's driver and ends at the tree's first buffer. The tap
+# moves towards the root while the registers would be later than the pipes'
+# with no chain; the chain then stands beside the tree's first buffer.
 set tree_inputs [$regs_net getITerms]
 set tree_roots [lmap iterm $tree_inputs {$iterm getInst}]
 foreach iterm $tree_inputs {
   $iterm disconnect
-  $iterm connect $tap_net
 }
 odb::dbNet_destroy $regs_net
-for {set level [expr {[llength $trunk_nets] - 1}]} {$level > 0} {incr level -1} {
+lassign [centre [lindex $tree_inputs 0]] tree_x tree_y
+proc tap_trunk {level} {
+  global block trunk_nets trunk_xs trunk_y tree_inputs tree_x tree_y
+  for {set index 0} {[set inst [$block findInst clk_regs_tap_buffer_$index]] ne "NULL"} {incr index} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy [$block findNet clk_regs_tap_$index]
+  }
+  set tap_net [repeater_line clk_regs_tap [lindex $trunk_nets $level] \
+    [expr {[lindex $trunk_xs $level] + 1.0}] [expr {$trunk_y - 0.54}] [expr {$tree_x - 3.0}] $tree_y]
+  foreach iterm $tree_inputs {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  return $tap_net
+}
+for {set level [expr {[llength $trunk_nets] - 1}]} {$level >= 0} {incr level -1} {
+  set tap_net [tap_trunk $level]
   set error [register_error]
   puts [format "clock: registers tapped from %s, %+.1f ps wanted" [[lindex $trunk_nets $level] getName] $error]
   if {$error > -8.0} {
     break
   }
-  [$tap findITerm A] disconnect
-  [$tap findITerm A] connect [lindex $trunk_nets [expr {$level - 1}]]
 }
-lassign [centre [lindex $tree_inputs 0]] tree_x tree_y
 lassign [balance_chain clk_regs $tap_net $tree_inputs [expr {$tree_x - 2.0}] $tree_y register_error] \
   count error
 puts [format "clock: %d delay buffers in front of the registers' tree, %+.1f ps from the pipes' flops" \

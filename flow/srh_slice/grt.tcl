@@ -17,6 +17,13 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 pin_access
 report_congestion 5_1_grt_first {}
 estimate_parasitics -global_routing
+
+# Clock chains balanced again on the routed wires
+source flow/srh_slice/clock_chains.tcl
+source flow/srh_slice/clock_rebalance.tcl
+set block [ord::get_db_block]
+rebalance_on_routes
+report_clock_tree 5_1_grt_balanced
 report_corner_slack 5_1_grt_first {slow fast}
 report_setup 5_1_grt_first
 

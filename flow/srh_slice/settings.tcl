@@ -27,7 +27,9 @@ set core_margin_x 2.16
 set core_margin_y 2.16
 set south_band 6.0
 set north_band 32.0
-set east_gap 1.0
+# The east pipe ends within a grid step of the core's edge, which holds the
+# die to its 76,500 um2 goal.
+set east_gap 0.4
 set die_step_y 0.54
 set pipe_channel 4.1
 set pipe_halo_y 0.54

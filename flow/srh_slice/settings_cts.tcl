@@ -2,14 +2,15 @@
 
 # Clock trees. The register trees are the builder's, with clock wires estimated
 # on M5. The pipes' trunk is our own: a repeater at most trunk_step apart from
-# the clk pin east along the north band to the middle of the pipe row, then one
-# buffer over each pair of pipes and one net to each pair's clk pins.
+# the clk pin east along the north band to the middle of the pipe row, then a
+# line of repeaters to the middle of each pair of pipes, whose last buffer
+# drives the pair's two clk pins. The registers' tree hangs on its own line.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_step 100
+set trunk_step 150
 set trunk_rise 4.0
 # The registers' tree starts behind a chain of these, as many as bring its mean
 # arrival closest to the pipe pins' plus the pipe's own mean insertion.

@@ -1,6 +1,8 @@
 # SRAM clock pins on the registers' tree
 
-# Nets of the registers' tree below its first buffers, with their drivers
+# Nets of the registers' tree below its first buffers, with their drivers.
+# Nets inside delay chains are passed over, because the chains are rebuilt
+# after global routing.
 set tree_nets [dict create]
 set queue [lmap inst $tree_roots {[$inst findITerm Y] getNet}]
 while {[llength $queue]} {
@@ -8,7 +10,9 @@ while {[llength $queue]} {
   set queue [lrange $queue 1 end]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set tree_nets $net [$iterm getInst]
+      if {![string match *_delay_buffer_* [[$iterm getInst] getName]]} {
+        dict set tree_nets $net [$iterm getInst]
+      }
     } elseif {[cell_class [[$iterm getInst] getMaster]] eq "buffer"} {
       set output [[[$iterm getInst] findITerm Y] getNet]
       if {$output ne "NULL"} {

@@ -16,7 +16,8 @@ TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 TOP_SDC = constraints/srh_slice_func.sdc constraints/srh_slice_shift.sdc constraints/srh_slice_flow.sdc
 TOP_COMMON = flow/srh_slice/settings.tcl flow/srh_slice/init.tcl flow/srh_slice/report.tcl \
 	flow/srh_pipe/report.tcl
-TOP_LATE = $(TOP_COMMON) flow/srh_slice/settings_cts.tcl flow/srh_slice/clock_report.tcl
+TOP_LATE = $(TOP_COMMON) flow/srh_slice/settings_cts.tcl flow/srh_slice/clock_report.tcl \
+	flow/srh_slice/clock_chains.tcl
 TOP_PIPE = build/srh_pipe
 TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -108,7 +109,8 @@ top-route: top-cts
 	$(STAMP) $(TOP)/5_route.stamp --output $(TOP)/5_route.odb \
 		--output doc/images/srh_slice_congestion.png \
 		--input $(TOP)/4_cts.odb --input $(TOP)/views $(addprefix --input ,$(TOP_SDC) $(TOP_LATE)) \
-		--input flow/srh_slice/grt.tcl --input flow/srh_slice/congestion_image.tcl \
+		--input flow/srh_slice/grt.tcl --input flow/srh_slice/clock_rebalance.tcl \
+		--input flow/srh_slice/congestion_image.tcl \
 		--input flow/srh_slice/route.tcl \
 		--value '$(FLOW_HOME)' --value '$(ASAP7_DONT_USE)' -- $(TOP_MAKE) top-route-steps
 

@@ -146,8 +146,9 @@ Channels       Gap between the outlines of neighbouring pipes                Ove
 
 Only the pipe origins need the 8.64 um grid, because that is what puts every
 copy's pins and straps on the top's tracks. The pipe's own height steps by
-two placement rows (0.54 um), so it can meet 1:1.6 closely. For example,
-82.944 x 132.84 um gives 1:1.602 and 11,018 um², inside both pipe limits.
+two placement rows (0.54 um), so it can meet 1:1.6 closely, and its width
+by 0.864 um (whole sites and M1, M3 and M5 tracks). For example, 83.808 x
+133.38 um gives 1:1.592 and 11,178 um², inside both pipe limits.
 The outline is fixed before the tree and repair add their cells, so the
 utilization is held to 52% within one point rather than exactly.
 

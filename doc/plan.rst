@@ -201,12 +201,12 @@ straps are the supply pins.
 
 The first estimate was 84 x 134 um: 24,000 cells of about 0.19 um² each
 (4,500 um²) plus 1,404 um² of SRAM, over 52%, gives 11,350 um². The outline
-is set from the measured area of the routed design (see Sizes): 82.944 x
-132.84 um.
+is set from the measured area of the routed design (see Sizes): 83.808 x
+133.38 um.
 
-Top. The top is 426.816 x 176.04 um (2.42:1, 75,137 um²). The four pipes
+Top. The top is 432.0 x 176.58 um (2.45:1, 76,283 um²). The four pipes
 stand side by side in R0 on one row, with placement-blocked channels of
-3.456 um, well under the specification's 12 um, and a 15 um strip of
+4.32 um, well under the specification's 12 um, and a 15 um strip of
 logic between the SRAM columns and pipe 0. The common grid of the M1, M3, M5 and M7
 tracks and the 0.054 um site is 1.728 um in x, and the row grid with the M6
 and M8 tracks gives 8.64 um in y, so the pipe pitch and origins lie on that
@@ -308,9 +308,12 @@ further from the plan. The pipe outline was set from the synthesized area
 (see "srh_pipe physical flow", Outline). The first outline, 84.672 x
 129.6 um, kept both sides on the 1.728 um and 8.64 um grid and came out at
 1:1.53. Only the pipes' origins need the 8.64 um grid, so the height is now
-any even number of rows: 82.944 x 132.84 um (48 columns of 1.728 um by 492
-rows) is 1:1.602 and 11,018 um², with the frozen design's final cell area
-at about 52%.
+any even number of rows. The second outline, 82.944 x 132.84 um (1:1.602,
+11,018 um²), routed at 53.4%, because the port buffers added about 180 um².
+The width now steps by 0.864 um, a whole number of sites and of M1, M3 and
+M5 tracks, and 83.808 x 133.38 um (97 steps by 494 rows) is 1:1.592 and
+11,178 um², under the 11,200 um² goal. With the frozen design's 5,839 um²
+of cells, taps and SRAMs it routes at 52.7%.
 
 The sign-off limits give each level a ``cells`` figure of 48,000 for the
 pipe and 24,000 for the top. These are ceilings for the size check, set at

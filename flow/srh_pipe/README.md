@@ -1,7 +1,7 @@
 # srh_pipe physical flow
 
-The pipe is hardened once and placed four times in the slice, so its outline
-sits on the top's grid of 1.728 um by 8.64 um. Headers enter on the south
+The pipe is hardened once and placed four times in the slice, at origins on
+the top's grid of 1.728 um by 8.64 um. Headers enter on the south
 edge and rewrites leave on the north edge, and byte i of `hdr_data` and of
 `rw_data` share one column, so the datapath runs straight up the block. The
 two SID-table SRAMs stand flush with the west and east edges in the southern
@@ -61,29 +61,26 @@ Fill (170,990 cells) is not counted.
 
 ## Outline
 
-We size the core for 52% final utilization, counting standard cells, taps and
-SRAMs over the core area. The growth after synthesis was estimated as
-follows:
+We size the core for 52% final utilization, counting standard cells, taps
+and SRAMs over the core area, fill and decap left out. The outline is set
+from the routed design's area rather than from an estimate, because the
+tree, the hold cells and the port buffers add about a quarter to the placed
+cells.
 
-| Item | Area (um2) |
-| --- | --- |
-| Synthesized standard cells | 3,168 |
-| Scan flops, 0.073 um2 more for each of 7,827 | 571 |
-| Scan ties, one for each eight flops | 43 |
-| Taps and end caps | 44 |
-| Clock tree, one buffer for about 20 of 7,840 sinks (about 2%) | 80 |
-| Timing and hold repair, about 10% of the scan netlist | 380 |
-| SRAMs, 2 x 16.72 x 42 um | 1,404 |
-| Total | 5,690 |
+| Outline | Ratio | Die | Core | Routed cells, taps and SRAMs | Utilization |
+| --- | --- | --- | --- | --- | --- |
+| 84.672 x 129.6 um (first) | 1:1.53 | 10,973 um2 | 10,882 um2 | 5,745 um2 | 52.8% |
+| 82.944 x 132.84 um | 1:1.602 | 11,018 um2 | 10,929 um2 | 5,840 um2 | 53.4% |
+| 83.808 x 133.38 um (now) | 1:1.592 | 11,178 um2 | 11,088 um2 | 5,839 um2 | 52.7% |
 
-At 52% this needs 10,940 um2 of core, which is 82.7 um by 132.4 um at
-1:1.6. On the grid the nearest outlines are 84.672 x 129.6 um (49 by 15 grid
-steps, 1:1.53) and 81.216 x 138.24 um (1:1.70). We take the first, which is
-closer in area. With 0.54 um (two rows) of margin at the north and south
-edges the core is 10,882 um2, and the estimate above gives 52.3% there.
-Placement reached 47.5%. The tree and repair then added 581 um2, of which
-the hold cells are 451 um2, so the routed block stands at 52.8%, 0.8 points
-over the target.
+The width steps by 0.864 um, which is a whole number of sites (0.054 um)
+and of M1, M3 and M5 tracks (0.036, 0.036 and 0.048 um). The height steps
+by two rows (0.54 um), and the core leaves 0.54 um at the north and south
+edges. The pipes' origins in the top, not their width, keep the top's
+1.728 um by 8.64 um grid. Under the 11,200 um2 goal on the die and within
+1% of 1:1.6, 83.808 x 133.38 um gives the largest core. The second outline
+missed the utilization band by 0.4 points because the port buffers added
+about 180 um2.
 
 The SRAMs sit at y = 4.32 um, a multiple of 4.32 um that keeps their M4 pins
 on the M4 tracks and their edges on the rows. The west one is mirrored (MY).

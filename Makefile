@@ -95,8 +95,8 @@ pipe-route-steps:
 	$(OPENROAD) -log $(PIPE)/logs/5_1_grt.log flow/srh_pipe/grt.tcl
 	$(OPENROAD) -log $(PIPE)/logs/5_route.log flow/srh_pipe/route.tcl
 
-# Hold ECO on the routed pipe, not yet in the chain: on the present layout its
-# detailed route stops with DRT-1231 on a scan enable pin beside a new cell.
+# Hold ECO on the routed pipe, outside the chain. It routes clean with its
+# padding, but it changes the pipe's timing models and so every top stage.
 pipe-eco: pipe-route
 	$(STAMP) $(PIPE)/5_2_eco.stamp --output $(PIPE)/5_2_eco.odb \
 		--input $(PIPE)/5_route.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_CORNERS)) \

@@ -113,3 +113,66 @@ Power at TT                            21.4 mW
 The hold margin at FF stays thin, as on the first routed pipe, and the
 utilization (53.4%, ``make checks`` floorplan_pipe) is 0.4 points over
 the 53% edge of the target band.
+
+Outline 83.808 x 133.38 um
+--------------------------
+
+The 1:1.602 outline routed at 53.4%, 0.4 points over the band, and no
+taller outline with its width (a multiple of 1.728 um) stays under the
+11,200 um² goal at 1:1.6 within 1%. The width only needs whole sites and
+M1, M3 and M5 tracks (0.864 um steps), because the top's grid binds the
+pipes' origins. 83.808 x 133.38 um (1:1.592, 11,178 um²) is the largest
+core under the goal. The rebuild (flow of commit f833cab, otherwise the
+inputs of the last run) gave:
+
+====================================== ===================== =====================
+Figure                                 82.944 x 132.84 um    83.808 x 133.38 um
+====================================== ===================== =====================
+Cells, taps and SRAMs                  5,840.3 um²           5,839.1 um²
+Utilization                            53.4%                 52.7%
+Setup at SS, flow extraction           +43.4 ps              +38.8 ps
+Hold at FF, flow extraction            +4.4 ps               +4.4 ps
+Clock skew at SS                       44.0 ps               40.6 ps
+Detailed route markers                 0                     0
+====================================== ===================== =====================
+
+The first attempt stopped after global route with ``hold WNS -21.8 ps,
+below the floors for detailed routing``, while the slack table of the same
+stage read +10.0 ps at FF. The gate read the slack after the congestion
+report, whose fresh global route replaces the repaired one in the session
+(the database keeps the repaired one). The gate now reads the slack first.
+
+The whole sign-off run on this layout (recorded) passes 27 checks and
+fails slack by one endpoint::
+
+    fail hold/func/FF: -0.002934 ns (at least 0), u_sid_table.write_data[21]$_DFF_P_/QN
+        to u_sid_table.u_sid_bank0.u_ram/wd_in[21]; 1 of 15815 endpoints miss
+
+The flow's own final report at FF read +4.4 ps there, but the hold ECO's
+extraction with both corners loaded reads the same -2.9 ps as sign-off.
+
+The hold ECO (``make pipe-eco``) was tried on this layout in a scratch
+copy. New hold cells now keep one site clear on each side during their
+legalisation, and the router's DRT-1231 (a pin without an access point,
+which stopped the ECO on the previous layout) did not come back. The first
+try then failed ``check_placement`` on the padding itself (``Padding check
+failed (2656)``), because the padding also applies to the flow's own hold
+cells, so it is cleared after legalising.
+
+====================================== ============== ==============
+Figure                                 Before the ECO After the ECO
+====================================== ============== ==============
+Hold at FF, ECO extraction             -2.9 ps        not measured
+Hold at FF, final report per corner    +4.4 ps        +9.1 ps
+Setup at SS, final report              +38.8 ps       +38.9 ps
+Cells added, nets routed again                        228, 1,151
+Detailed route markers                                0
+Utilization                            52.7%          52.9%
+====================================== ============== ==============
+
+The ECO is still outside the chain of the frozen pipe, because its timing
+models change with it (8,358 lines of ``srh_pipe_SS.lib`` differ, by
+tenths of a ps on the arcs and 23 um² of area) and with them every stage
+of the top, which had already been rebuilt on the present models. The
+hold miss stays a pending row of the pipe; the kit-update ECO of the pipe
+repairs hold on the routed database under the new wires.

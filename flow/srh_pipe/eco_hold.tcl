@@ -47,7 +47,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A new cell that abuts a locked flop left its SE pin without an access point
+# (DRT-1231) on an earlier layout, so new cells keep a site clear each side.
+set_placement_padding -masters $hold_cells -left 1 -right 1
 detailed_placement
+set_placement_padding -masters $hold_cells -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -108,8 +112,36 @@ dict for {name net} $touched {
 set text "hold ECO: $added cells added, $resized resized, [dict size $rerouted] cells with [dict size $touched] nets routed again"
 puts "== 5_2_eco cells\n$text"
 global_route -end_incremental
-detailed_route -droute_end_iter $route_iterations -output_drc [report_file 5_2_eco drc_markers] \
-  -verbose 1
+
+# The router stops on a pin without an access point. The nets of that pin's
+# cell lose their wires too, and the route starts again.
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $route_iterations \
+    -output_drc [report_file 5_2_eco drc_markers] -verbose 1} result]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempt >= 2 || ![llength $pins]} {
+    error "hold ECO: detailed route: $result"
+  }
+  foreach {match pin} $pins {
+    set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "hold ECO: no cell $name for $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "hold ECO: wires of $name removed after DRT-1231"
+  }
+}
 check_placement -verbose
 global_connect
 

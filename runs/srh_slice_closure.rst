@@ -103,3 +103,46 @@ routed trunk already leaves insertion 10 ps under the 595 ps cap, and the
 heavier wires take it 16 ps over, so the trunk must be rebuilt with
 margin before the ECO. The worst other setup path under the update is a
 scan output of pipe 3 (``scan_out[31]``) in functional mode.
+
+Clock trunk traced and rebuilt
+------------------------------
+
+A flat hold path into each pipe, expanded stage by stage (``sta`` on the
+flat netlists with the top's and the pipes' SPEF, SS), showed the cause.
+The last trunk net forked from the middle of the pipe row to both pair
+buffers and to the registers' tap, about 200 um with three loads::
+
+     3   42.90   20.16   27.69  135.51 ^ clk_trunk_buffer_3/Y (BUFx16f_ASAP7_75t_L)
+                217.99   72.53  208.04 ^ clk_pipes_buffer_0/A (BUFx16f_ASAP7_75t_L)
+                150.41   47.59  183.10 ^ clk_pipes_buffer_1/A (BUFx16f_ASAP7_75t_L)
+                206.21   62.08  178.98 ^ clk_regs_tap_buffer/A (BUFx16f_ASAP7_75t_L)
+
+The tap sat beside the first pair's buffer, so that side carried more
+wire and load, and the tap's output ran another 125 um to the root of the
+registers' tree (48 ps). Pipes 0 and 1 were clocked 21 to 31 ps after
+pipes 2 and 3.
+
+Every trunk net now joins one driver to one load, with a repeater at most
+150 um apart: a line from the trunk's end to the middle of each pair, whose
+last buffer drives the pair's two clk pins, and a line of its own from one
+trunk net to the registers' tree. The placement estimate still misses the
+routed clock wires, so the chains in front of the leaves, the registers'
+tree and the SRAM clock buffers are set again on the global route's wires
+(``clock_rebalance.tcl``), in a session before repair. A trial on the last
+slice's placement (global-route estimate, SS) gave:
+
+========================== ============== ================ =================
+Figure (ps)                Old trunk      New trunk        New trunk,
+                                                           rebalanced
+========================== ============== ================ =================
+Pipe pins, spread          37.5           0.4              0.4
+Leaves from pipes' flops   \+59.0 (mean)  +30.9 to +97.0   -13.0 to +9.2
+SRAM pins from pipes' flops                +28.7 to +83.6   -6.8 to +5.8
+========================== ============== ================ =================
+
+Two faults showed in the trial. Rebuilding a chain destroyed nets that an
+SRAM buffer or another chain started from, which left pins unclocked, so a
+chain's source is now looked up afresh and the SRAM buffers never hang on a
+chain's net. Repair in the same session then stopped with ``[ERROR
+EST-0104] inconsistent parasitics state``, so the rebalance writes its own
+database (``5_0_balanced.odb``) and repair starts from it in a new session.

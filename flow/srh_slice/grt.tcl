@@ -7,7 +7,11 @@ source flow/srh_slice/init.tcl
 source flow/srh_slice/report.tcl
 source flow/srh_slice/clock_report.tcl
 
-read_db $build/4_cts.odb
+# The chains are rebalanced in a session of their own, because repair then
+# refused the estimate in the same session (EST-0104: the destroyed chain
+# nets stay in the estimator's invalid set).
+set step $::env(TOP_GRT_STEP)
+read_db [expr {$step eq "balance" ? "$build/4_cts.odb" : "$build/5_0_balanced.odb"}]
 setup_design
 set ::clock_tree_built 1
 read_constraints $flow_sdc
@@ -15,15 +19,23 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 
 # Global route, which stops on any overflow
 pin_access
-report_congestion 5_1_grt_first {}
-estimate_parasitics -global_routing
 
 # Clock chains balanced again on the routed wires
-source flow/srh_slice/clock_chains.tcl
-source flow/srh_slice/clock_rebalance.tcl
-set block [ord::get_db_block]
-rebalance_on_routes
-report_clock_tree 5_1_grt_balanced
+if {$step eq "balance"} {
+  report_congestion 5_0_balance {}
+  estimate_parasitics -global_routing
+  source flow/srh_slice/clock_chains.tcl
+  source flow/srh_slice/clock_rebalance.tcl
+  set block [ord::get_db_block]
+  rebalance_on_routes
+  report_clock_tree 5_0_balanced
+  write_db $build/5_0_balanced.odb
+  exit
+}
+
+report_congestion 5_1_grt_first {}
+estimate_parasitics -global_routing
+report_clock_tree 5_1_grt_first
 report_corner_slack 5_1_grt_first {slow fast}
 report_setup 5_1_grt_first
 

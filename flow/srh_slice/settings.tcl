@@ -36,7 +36,7 @@ set pipe_halo_y 0.54
 
 # Rows within this halo of a macro are cut. Half the channel in x empties the
 # channels, and the gaps between SRAM columns keep a few sites for hold buffers.
-set macro_halo_x 1.728
+set macro_halo_x 2.16
 set macro_halo_y 0.54
 
 # SRAM columns against the west edge, pins facing east (mirrored). SRAM y is

@@ -116,7 +116,8 @@ top-route: top-cts
 
 top-route-steps:
 	@mkdir -p $(TOP)/logs $(TOP)/reports doc/images
-	$(TOP_OPENROAD) -log $(TOP)/logs/5_1_grt.log flow/srh_slice/grt.tcl
+	TOP_GRT_STEP=balance $(TOP_OPENROAD) -log $(TOP)/logs/5_0_balance.log flow/srh_slice/grt.tcl
+	TOP_GRT_STEP=repair $(TOP_OPENROAD) -log $(TOP)/logs/5_1_grt.log flow/srh_slice/grt.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(TOP_THREADS) \
 		-log $(TOP)/logs/5_1_grt_image.log flow/srh_slice/congestion_image.tcl
 	convert $(TOP)/5_1_grt_congestion.png -colors 32 PNG8:doc/images/srh_slice_congestion.png \

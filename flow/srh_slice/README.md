@@ -53,18 +53,32 @@ over rise and fall (274 ps at SS), while the pipe's registers sit at
    chain of BUFx4f in front of it. The flops among the SRAM columns came
    about 90 ps after those in the north band.
 3. The pipes' trunk runs from a BUFx16f at the clk pin east along the north
-   band to the middle of the pipe row (three repeaters), and one buffer over
-   each pair of pipes drives their two pins.
-4. The registers' tree hangs from the trunk's last net through a tap buffer,
-   so that the trunk's wire-bound stages are common to the top's and the
-   pipes' registers at every corner, with a BUFx4f chain in front of its root
-   as long as brings the top's flops closest to the pipe pins' arrival plus
-   the pipe's own mean insertion at SS.
+   band to the middle of the pipe row, with a repeater at most 150 um
+   apart. From its end a line of repeaters runs to the middle of each pair
+   of pipes, and the line's last buffer drives the pair's two clk pins.
+   Every other trunk net joins one driver to one load, because a fork at
+   the trunk's end (about 200 um with three loads) gave 62 to 73 ps of wire
+   delay and 210 ps of slew on routed wires, which spread the pipe pins by
+   37.5 ps.
+4. The registers' tree hangs on a line of repeaters of its own from one
+   trunk net, the latest that leaves the top's flops no later than the
+   pipes' registers, with a BUFx4f chain in front of its root as long as
+   brings the top's flops closest to the pipe pins' arrival plus the pipe's
+   own mean insertion at SS.
 
 Each SRAM clock pin then gets a buffer of its own on the registers' tree,
 on the deepest level that clocks it before the flops' mean, with a chain
 that closes the gap (`sram_clock.tcl`). The run record "srh_slice: clock
 trees balanced to the pipes" gives the trials.
+
+The placement estimate runs every clock wire on M5, while the router lays
+the long trunk spans on M6 and M7 and the leaves on M4 with their via
+stacks. On global-route wires the top's leaves came 31 to 97 ps after the
+pipes' registers. So `grt.tcl` sets the chains again on the global route
+(`clock_rebalance.tcl`): the registers' chain gives up what the latest leaf
+needs, each leaf and SRAM chain is sized in whole buffers, an SRAM that is
+still late with no chain moves one buffer up the tree, and a second pass
+corrects each chain by what the first left.
 
 After repair, on placement parasitics (insertion is the midpoint of early
 and late arrival):

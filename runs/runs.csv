@@ -33,3 +33,11 @@ slice_cts_3,srh_slice,clock tree,49.2,0,8.8,,,,2026-12-25,efeeebb,placement wire
 slice_grt_2,srh_slice,global route,27.5,0,4.4,0,,,2026-12-25,efeeebb,after repair; hold at FF short of the 20 ps margin; pipe pins spread 37.5 ps and top flops +59 ps on routed-estimate wires
 slice_route_3,srh_slice,detailed route,,,,0,1,,2026-12-25,efeeebb,12 threads; 11 iterations; one M3 spacing marker left
 slice_final_2,srh_slice,final,,,,0,1,51770.3,2026-12-25,efeeebb,sign-off: slack met in every mode and corner; 1 pin over the model's 150 ps slew; IR 0.59/1.51%; flat hold -31.1 ps FF and skew 105.8 ps
+pipe_grt_4,srh_pipe,global route,35.2,0,10.0,0,,,2026-12-25,f833cab,83.808 x 133.38 um; stopped at the detailed-route gate (hold read -21.8 ps after the congestion report's fresh route); gate moved
+pipe_final_4,srh_pipe,final,39.6,0,-2.9,0,0,5839.1,2026-12-25,f833cab,sign-off figures; SIGNOFF FAIL on one SRAM input at FF; utilization 52.7%; recorded
+pipe_eco_trial_1,srh_pipe,hold ECO,38.9,0,9.1,0,0,5862.4,2026-12-25,912cdfc,scratch copy; 228 hold cells with padding; route clean; FF hold from the per-corner final report; outside the chain
+slice_trunk_trial_1,srh_slice,global route,,,,,,,2026-12-25,3698a39,old placement; new trunk; pipe pins 0.4 ps apart; leaves -13.0 to +9.2 ps and SRAMs -6.8 to +5.8 ps from the pipes' flops after the rebalance
+slice_place_4,srh_slice,placement,,,,0,,,2026-12-25,3698a39,stopped: DPL-0033 on end caps in the 4.32 um channels with a 1.728 um halo; halo 2.16 um
+slice_grt_3,srh_slice,global route,,,,,,,2026-12-25,3698a39,stopped: EST-0104 in repair after the rebalance in the same session; rebalance given a session of its own
+slice_grt_4,srh_slice,global route,26.9,0,4.4,0,,,2026-12-25,4e71c42,after repair; pipe pins 4.6 ps apart; top flops +5.4 ps SS and -10.5 ps FF from the pipes' flops
+slice_final_3,srh_slice,final,43.5,0,12.7,0,0,52775.9,2026-12-25,4e71c42,sign-off: every design check passes; fails only levels and two stale pending rows; flat insertion 522.9 ps and skew 54.9 ps; flat hold -3.1 ps on the pipe's SRAM input

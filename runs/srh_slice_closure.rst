@@ -146,3 +146,70 @@ chain's source is now looked up afresh and the SRAM buffers never hang on a
 chain's net. Repair in the same session then stopped with ``[ERROR
 EST-0104] inconsistent parasitics state``, so the rebalance writes its own
 database (``5_0_balanced.odb``) and repair starts from it in a new session.
+
+Rebuilt slice on the 83.808 x 133.38 um pipe
+--------------------------------------------
+
+``make top-gds`` (flow of commit 4e71c42) built the slice on the rebuilt
+pipe: 432.0 x 176.58 um (2.446:1, 76,283 um²), channels of 4.32 um with a
+2.16 um halo. The first placement stopped on end caps in the channels
+(``[ERROR DPL-0033]``, ``Placed in rows check failed (2988)``), because the
+1.728 um halo left a 0.864 um strip of row in each channel. Detailed
+routing ended with no marker.
+
+Clock arrivals at SS from the top's reports (midpoint of early and late):
+
+========================== ============== ================ ================
+Figure (ps)                After the tree After rebalance  After repair
+                           (placement)    (global route)   (global route)
+========================== ============== ================ ================
+Pipe pins, spread                         5.0              4.6
+Top flops, min to max                     480.8 to 513.5   493.0 to 533.2
+Top flops from pipes' flops               -1.4             +5.4
+Same at FF                                -15.8            -10.5
+SRAM pins                                 482.4 to 499.8   486.4 to 501.0
+========================== ============== ================ ================
+
+Whole sign-off (``--record``) and own checks on this slice:
+
+===================================== ============================================== ========
+Check                                 Figures                                        Result
+===================================== ============================================== ========
+Setup and hold, top with pipe models  +43.5 ps setup at SS, +12.7 ps hold            PASS
+Electrical, routing, DRC, LVS         the slew pin and the M3 marker of the last     PASS
+                                      slice are gone; 0 router markers
+Static drop                           VDD 0.72%, VSS 1.52% (top share 2.2%)          PASS
+Levels                                the pipe's report says FAIL                    FAIL
+Flat timing, SS                       setup +52.3 ps, hold +27.5 ps                  PASS
+Flat timing, FF                       hold -3.1 ps on 4 endpoints, the pipe's own    FAIL
+                                      SRAM input in each pipe; +7.3 ps at the pipe
+                                      pins
+Flat clock tree, SS                   insertion 522.9 ps, skew 54.9 ps               PASS
+List return, M4 x 1.12 (flat)         worst +56.3 ps                                 PASS
+Scan flush, reset, SLVT, floorplans   35 chains, 32,859 flops; top 5.2% SLVT         PASS
+===================================== ============================================== ========
+
+The run also failed electrical and routing on the two pending rows of the
+last slice, under which nothing fails now; they were removed.
+
+``make kit-margins`` on the same databases (flat, functional mode):
+
+======================================= ======== ========== ========
+Figure (ps)                             Kit      Updated    Change
+======================================= ======== ========== ========
+List return, setup at SS                +212.0   +193.8     -18.2
+Requests, setup at SS                   +480.1   +455.6     -24.5
+Segment select (E3 registers), setup    +238.6   +219.1     -19.5
+Worst other path, setup at SS           +52.3    +21.0      -31.3
+Requests, hold at FF                    +7.3     +7.5       +0.2
+Worst other path, hold at FF            -3.1     -0.1       +3.0
+Flat insertion at SS                    522.9    537.0      +14.0
+Flat skew at SS                         54.9     53.8       -1.1
+======================================= ======== ========== ========
+
+Not measured or left open: the tree's hold repair added 3,647 hold cells
+(788 on the last slice). After the tree the top's flops sat 15.8 ps before
+the pipes' at FF while balanced at SS, which puts hold on the list return
+into the pipes, and the SRAM clock buffers could not yet move past a
+leaf's delay chain. A balance target a few ps late at SS would keep FF
+closer; it was not tried.

@@ -148,7 +148,7 @@ Only the pipe origins need the 8.64 um grid, because that is what puts every
 copy's pins and straps on the top's tracks. The pipe's own height steps by
 two placement rows (0.54 um), so it can meet 1:1.6 closely, and its width
 by 0.864 um (whole sites and M1, M3 and M5 tracks). For example, 83.808 x
-133.38 um gives 1:1.592 and 11,178 um², inside both pipe limits.
+133.38 um gives 1:1.591 and 11,178 um², inside both pipe limits.
 The outline is fixed before the tree and repair add their cells, so the
 utilization is held to 52% within one point rather than exactly.
 
@@ -385,40 +385,39 @@ Test                       Bad input                                            
 Results
 -------
 
-The figures below come from ``make checks`` on the rebuilt pipe (1:1.6
-outline, layout of the flow of commit efeeebb) and the rebuilt top (its
-``make top-gds`` run on that pipe), with the top's SPEF extracted by
+The figures below come from ``make checks`` on the pipe of 83.808 x
+133.38 um (layout of the flow of commit f833cab) and the slice rebuilt on
+it (flow of commit 4e71c42), with the top's SPEF extracted by
 ``scripts/extract_spef.tcl``. The log is ``build/checks/logs/``, and the
-run is described in "srh_slice: rebuilt on the 1:1.6 pipe".
+run is described in "srh_slice: rebuilt on the 1:1.6 pipe", section
+"Rebuilt slice on the 83.808 x 133.38 um pipe".
 
 ================================= ===================================================== ========
 Check                             Figures                                               Result
 ================================= ===================================================== ========
-Flat timing, SS                   setup +29.1 ps, hold +13.0 ps (func); setup +441.4    PASS
-                                  ps, hold +13.0 ps (shift)
-Flat timing, FF                   hold -31.1 ps, 775 endpoints, in both modes; setup    FAIL
-                                  +227.9 ps (func)
-Clock tree, ``core_clk``          insertion 585.2 ps at SS, skew 105.8 ps at SS         FAIL
-                                  (113.8 TT, 117.3 FF)
-Clock tree, ``ring_clk``          insertion 89.2 ps at TT, skew 23.8 ps                 PASS
+Flat timing, SS                   setup +52.3 ps, hold +27.5 ps (func); setup +468.9    PASS
+                                  ps, hold +27.5 ps (shift)
+Flat timing, FF                   hold -3.1 ps on 4 endpoints in both modes, the        FAIL
+                                  pipe's ``write_data[21]`` into its SRAM in each
+                                  pipe; setup +246.9 ps (func)
+Clock tree, ``core_clk``          insertion 522.9 ps at SS, skew 54.9 ps at SS          PASS
+                                  (53.7 ps at FF)
+Clock tree, ``ring_clk``          insertion 119.2 ps at SS, skew 13.0 ps                PASS
 Clock slew                        No SDC sets ``set_max_transition -clock_path``        N/A
-SLVT share                        pipe 1.33%, top 6.04%, slice 2.05%                    PASS
-Pipe utilization and outline      53.44% (over 53%); 82.944 x 132.84 um, 1:1.602,       FAIL
-                                  11,018.3 um²
-Top outline and pipe places       426.816 x 176.04 um, 2.42:1, channels 3.456 um,       PASS
-                                  pipe origins on the grid
-List return, M4 x 1.12            setup +173.5 ps into pipe 3 (+263.3, +351.1 and       PASS
-                                  +442.1 ps into pipes 2, 1 and 0)
-Requests, M4 x 1.12               setup +408.8 ps, hold +105.5 ps                       PASS
+SLVT share                        pipe 1.32%, top 5.24%, slice 2.00%                    PASS
+Pipe utilization and outline      52.66%; 83.808 x 133.38 um, 1:1.591, 11,178.3 um²     PASS
+Top outline and pipe places       432.0 x 176.58 um, 2.446:1, channels 4.32 um, pipe    PASS
+                                  origins on the grid
+List return, M4 x 1.12            setup +210.1 ps into pipe 3 (+276.1, +356.0 and       PASS
+                                  +439.0 ps into pipes 2, 1 and 0)
+Requests, M4 x 1.12               setup +471.9 ps, hold +56.3 ps                        PASS
 Scan flush, pipe                  8 chains, 7,827 flops                                 PASS
 Scan flush, slice                 35 chains, 32,859 flops                               PASS
 Reset check, ``--stitched``       final netlists of both levels                         PASS
 ================================= ===================================================== ========
 
-The list return lost 350 ps of its miss to the repeater trees and the
-pipes' port buffers: on the first routed slice it read -179.8 ps flat into
-pipe 3, where the bus reached the pipe's input hold cells with a 1.05 ns
-slew. The flat clock misses come from the routed clock trunk (the pipe
-pins spread by 37.5 ps, and the top's flops sit about 50 ps after the
-pipes'), which the top's own sign-off does not see through the pipes'
-timing models.
+The flat clock figures on the previous slice were 585.2 ps of insertion
+and 105.8 ps of skew, with 775 flat hold misses at FF through the top. The
+trunk now joins one driver to one load in each span and the delay chains
+are set again on global-route wires, and only the pipe's own hold miss
+remains, the same endpoint that the pipe's sign-off reports.

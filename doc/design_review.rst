@@ -7,19 +7,22 @@ concrete cases. A second reading of the architecture against the
 requirements added cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it.
 The last column says whether that test or run has passed yet, on the
-frozen RTL (commit e3add07), the pipe's whole sign-off run on its 1:1.6
-outline, and the rebuilt top's whole sign-off run and own checks
-("srh_pipe: outline at 1:1.6, port buffers on every port" and "srh_slice:
-rebuilt on the 1:1.6 pipe" in ``runs/``). "Partly" means that part of the
+frozen RTL (commit e3add07), the pipe's whole sign-off run on its
+83.808 x 133.38 um outline, and the whole sign-off run and own checks of
+the slice rebuilt on it ("srh_pipe: outline at 1:1.6, port buffers on every
+port" and "srh_slice: rebuilt on the 1:1.6 pipe" in ``runs/``, last
+sections). "Partly" means that part of the
 coverage has passed. DR-3's gate-level runs pass from three random starts
 and from all ones on the synthesized and final netlists of both levels.
-DR-4 passes at both levels (pipe 0.23% per rail, top 0.59% VDD and 1.51%
-VSS). DR-5 passes: global routing cleared without overflow, and flat with
-M4 x 1.12 the list return keeps +173.5 ps and the requests +408.8 ps. DR-6
-has failed on the rebuilt slice: insertion is 585.2 ps but the routed clock
-trunk gives 105.8 ps of flat skew. DR-11 was measured: the rebuilt top has
-18,521 cells of its own, 6,832 of them port buffers and 2,176 bus
-repeaters, against the 12,000 planned.
+DR-4 passes at both levels (pipe 0.257%, top 0.72% VDD and 1.52% VSS).
+DR-5 passes: global routing cleared without overflow, and flat with M4 x
+1.12 the list return keeps +210.1 ps and the requests +471.9 ps. DR-6
+passes on the rebuilt slice: flat insertion 522.9 ps and skew 54.9 ps at
+SS, and 537.0 ps and 53.8 ps with the kit update's wires (on the slice
+before it, the routed trunk gave 105.8 ps of skew). DR-11 was measured:
+the rebuilt top has 21,751 cells of its own, 6,832 of them port buffers,
+2,176 bus repeaters and about 3,660 hold cells, against the 12,000
+planned.
 
 Findings
 --------
@@ -68,8 +71,8 @@ Findings
      - moderate
      - 250 + 300 ps of insertion with the late derate gives 609 ps, over 595; 40 + 20 + 40 ps of skew spends the whole 100 ps
      - 230 + 270 ps; skew split from the measured trees as 45 + 15 + 30 ps with 10 ps in reserve, judged after the kit update
-     - ``make checks`` clock_tree, flat insertion and skew
-     - failed (skew 105.8 ps)
+     - ``make checks`` clock_tree, flat insertion and skew; ``make kit-margins``
+     - passed
    * - DR-7
      - moderate
      - Resets are seen late across domains, a short pulse can pass unseen, and no minimum lengths were given

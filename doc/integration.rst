@@ -1,7 +1,7 @@
 Cremona-SRH integration notes
 =============================
 
-The slice is delivered as one hard macro, ``srh_slice``, 426.816 x 172.8 um,
+The slice is delivered as one hard macro, ``srh_slice``, 432.0 x 176.58 um,
 that the chip places six times. Its logical ports, their timing and every
 table format are in "Cremona-SRH interface". This note covers what the
 chip needs to place, supply, clock and test it.

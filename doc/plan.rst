@@ -234,11 +234,16 @@ late derate that is 525 ps, and the kit update's heavier wires add about 8%
 to the pipe's tree, which gives about 566 ps against the 595 ps cap. Skew was
 first budgeted as 30 ps inside a pipe, 15 ps between pipe pins and 35 ps
 between top and pipe registers, with 20 ps of the 100 ps in reserve. The
-routed pipes came out at 36.2 ps and, on the 1:1.6 outline with port
-buffers, 44.0 ps at SS, while the pipe pins differ by under 8 ps and the
-top's registers sit within 9 ps of the pipe registers' mean. The split is
-therefore 45 ps inside a pipe, 15 ps between pipe pins and 30 ps between
-top and pipe registers, which leaves 10 ps in reserve. The kit update's
+routed pipes came out at 36.2 ps, 44.0 ps on the 1:1.602 outline and
+40.6 ps on the present one, at SS. The split is therefore 45 ps inside a
+pipe, 15 ps between pipe pins and 30 ps between top and pipe registers,
+which leaves 10 ps in reserve. The trunk joins one driver to one load in
+every span, with a repeater at most 150 um apart, and a line of repeaters
+ends over each pair of pipes. The delay chains of the top's tree are sized
+again on global-route wires, because the placement estimate put the top's
+registers within 10 ps of the pipes' where the routed wires put them 30 to
+100 ps later. Flat, the slice reads 522.9 ps of insertion and 54.9 ps of
+skew at SS, and 537.0 ps and 53.8 ps with the kit update's wires. The kit update's
 wires added 1 to 2 ps to the flat skew on the first routed slice. The
 top's own registers are balanced to the pipe registers, because they
 exchange the list return and requests directly. The SRAM clock pins hang on
@@ -311,7 +316,7 @@ further from the plan. The pipe outline was set from the synthesized area
 any even number of rows. The second outline, 82.944 x 132.84 um (1:1.602,
 11,018 um²), routed at 53.4%, because the port buffers added about 180 um².
 The width now steps by 0.864 um, a whole number of sites and of M1, M3 and
-M5 tracks, and 83.808 x 133.38 um (97 steps by 494 rows) is 1:1.592 and
+M5 tracks, and 83.808 x 133.38 um (97 steps by 494 rows) is 1:1.591 and
 11,178 um², under the 11,200 um² goal. With the frozen design's 5,839 um²
 of cells, taps and SRAMs it routes at 52.7%.
 

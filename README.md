@@ -14,7 +14,7 @@ register-ring node that writes every table.
 ![The routed slice: four pipes in a row, SRAM columns at the west edge, the north band above](doc/images/srh_slice_route.png)
 
 The design is **not signed off**. Both levels were rebuilt in this round:
-the pipe on an 83.808 x 133.38 um outline (1:1.592, 52.7% utilization)
+the pipe on an 83.808 x 133.38 um outline (1:1.591, 52.7% utilization)
 and the slice top on it with a new clock trunk. The pipe's whole sign-off
 fails only hold at FF on one SRAM input, by 2.9 ps (`SIGNOFF FAIL
 srh_pipe`, recorded; now a pending row). Flat, the slice meets setup, every
@@ -45,10 +45,10 @@ built on that pipe (`make top-gds`), its whole sign-off run (recorded),
 | DRC and LVS | no class beyond a stock block's | pass at both levels; the top routes with no marker | both sign-offs |
 | SLVT share | at most 25% of cells | pipe 1.3%, top 5.2% | both final reports; `make checks`, slvt_share |
 | Pipe utilization | 52% final (within 1 point) | 52.66% | pipe sign-off; `make checks`, floorplan_pipe |
-| Pipe outline | 1:1.6 within 1%, at most 11,200 um² | 83.808 x 133.38 um, 1:1.592, 11,178 um² | same |
+| Pipe outline | 1:1.6 within 1%, at most 11,200 um² | 83.808 x 133.38 um, 1:1.591, 11,178 um² | same |
 | Top outline | 2.4 to 2.6, at most 76,500 um² | 432.0 x 176.58 um, 2.446:1, 76,283 um² | `make checks`, floorplan_top |
 | Channels between pipes | at most 12 um | 4.32 um | same |
-| List return and requests, flat | positive slack with the kit update's wires | list return +212.0 ps (+193.8 ps updated), requests +480.1 ps (+455.6 ps); +56.3 ps worst with M4 x 1.12 alone | `make kit-margins`; `make checks`, bus_m4 |
+| List return and requests, flat | positive slack with the kit update's wires | list return +212.0 ps (+193.8 ps updated), requests +480.1 ps (+455.6 ps); with M4 x 1.12 alone, list return +210.1 ps, requests +471.9 ps, hold +56.3 ps | `make kit-margins`; `make checks`, bus_m4 |
 | Throughput | one header per cycle per pipe | 1000 headers per 1000 cycles, worst pipe | pipe sign-off, bench run `workload` |
 | Encapsulation | one list per cycle per slice | 1000 lists per 1000 cycles | same |
 | Latency, uncontended | at most 13 cycles | 9 cycles | same |

@@ -121,7 +121,7 @@ The 1:1.602 outline routed at 53.4%, 0.4 points over the band, and no
 taller outline with its width (a multiple of 1.728 um) stays under the
 11,200 um² goal at 1:1.6 within 1%. The width only needs whole sites and
 M1, M3 and M5 tracks (0.864 um steps), because the top's grid binds the
-pipes' origins. 83.808 x 133.38 um (1:1.592, 11,178 um²) is the largest
+pipes' origins. 83.808 x 133.38 um (1:1.591, 11,178 um²) is the largest
 core under the goal. The rebuild (flow of commit f833cab, otherwise the
 inputs of the last run) gave:
 

@@ -71,7 +71,7 @@ cells.
 | --- | --- | --- | --- | --- | --- |
 | 84.672 x 129.6 um (first) | 1:1.53 | 10,973 um2 | 10,882 um2 | 5,745 um2 | 52.8% |
 | 82.944 x 132.84 um | 1:1.602 | 11,018 um2 | 10,929 um2 | 5,840 um2 | 53.4% |
-| 83.808 x 133.38 um (now) | 1:1.592 | 11,178 um2 | 11,088 um2 | 5,839 um2 | 52.7% |
+| 83.808 x 133.38 um (now) | 1:1.591 | 11,178 um2 | 11,088 um2 | 5,839 um2 | 52.7% |
 
 The width steps by 0.864 um, which is a whole number of sites (0.054 um)
 and of M1, M3 and M5 tracks (0.036, 0.036 and 0.048 um). The height steps

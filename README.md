@@ -16,12 +16,13 @@ register-ring node that writes every table.
 The design is **not signed off**. Both levels were rebuilt in this round:
 the pipe on an 83.808 x 133.38 um outline (1:1.591, 52.7% utilization)
 and the slice top on it with a new clock trunk. The pipe's whole sign-off
-fails only hold at FF on one SRAM input, by 2.9 ps (`SIGNOFF FAIL
-srh_pipe`, recorded; now a pending row). Flat, the slice meets setup, every
+fails only hold at FF on one SRAM input, by 2.9 ps, which is now a
+pending row (`SIGNOFF OPEN srh_pipe`, recorded). Flat, the slice meets setup, every
 hold path through the top, insertion (522.9 ps) and skew (54.9 ps), and
 misses hold only on that same pipe endpoint in each pipe (-3.1 ps). The
 kit update's wires leave insertion at 537.0 ps and skew at 53.8 ps. The
 kit-update ECO levels are being built. The RTL is frozen at commit e3add07.
+CI (`make ci`) passed on a fresh clone of commit 6882b1a.
 
 ## Targets and results
 
@@ -90,10 +91,10 @@ Open (rows of `signoff/pending`, or listed here):
 - The top's whole sign-off on the rebuilt slice (recorded) passes every
   check of the design, slack, electrical, routing, DRC, LVS and IR among
   them, and reads `SIGNOFF FAIL srh_slice` only on its level check (the
-  pipe's report says FAIL) and on the two rows of `signoff/pending` that
-  no longer fail (the slew pin and the M3 marker of the last slice), which
-  are now removed. A whole run with the pipe's hold row in place has not
-  been made yet.
+  pipe's report then said FAIL) and on the two rows of `signoff/pending`
+  that no longer fail (the slew pin and the M3 marker of the last slice),
+  which are now removed. The pipe's later run reads `SIGNOFF OPEN
+  srh_pipe`; the top has not been run again since.
 - The clock tree's hold repair added 3,647 hold cells to the top (788 on
   the last slice): with the new trunk the top's flops sat 15 ps before the
   pipes' at FF after the tree, and the SRAM clock buffers could not move up

@@ -195,6 +195,7 @@ slice-views-steps:
 # The project's own checks beside the sign-off command
 -include flow/checks.mk
 include flow/kit.mk
+include flow/eco/eco.mk
 
 # Every level to GDS, the sign-off command at each level and the own checks, several hours
 .PHONY: signoff

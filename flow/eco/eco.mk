@@ -1,0 +1,209 @@
+# Kit-update ECO of both levels on their routed databases, included from the
+# project's Makefile (STAMP, FLOW_HOME and ASAP7_DONT_USE come from there)
+
+ECO_THREADS = 4
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+ECO_KIT = build/kit/asap7
+ECO_KIT_FILES = $(ECO_KIT)/MANIFEST.txt build/kit/banned_cells.txt
+
+# Start databases, builds and sign-off folders, which make's command line may
+# name otherwise
+ECO_PIPE_START ?= build/srh_pipe
+ECO_PIPE ?= build/srh_pipe_eco
+ECO_TOP_START ?= build/srh_slice
+ECO_TOP ?= build/srh_slice_eco
+ECO_PIPE_SIGNOFF ?= build/signoff/srh_pipe_eco
+ECO_TOP_SIGNOFF ?= build/signoff/srh_slice_eco
+ECO_SCRIPTS = flow/eco/kit.tcl flow/eco/eco.tcl flow/eco/extract.tcl flow/eco/repair.tcl flow/eco/route.tcl
+ECO_ENV = ECO_KIT=$(ECO_KIT) ECO_BANNED=build/kit/banned_cells.txt ECO_THREADS=$(ECO_THREADS)
+ECO_PIPE_ENV = $(ECO_ENV) ECO_LEVEL=pipe ECO_START=$(ECO_PIPE_START) ECO_OUT=$(ECO_PIPE)
+ECO_TOP_ENV = $(ECO_ENV) ECO_LEVEL=top ECO_START=$(ECO_TOP_START) ECO_OUT=$(ECO_TOP) \
+	ECO_PIPE_VIEWS=$(ECO_PIPE)/views
+
+.PHONY: eco-pipe eco-pipe-gds eco-pipe-views eco-pipe-checks eco-pipe-signoff
+.PHONY: eco-top eco-top-gds eco-top-checks eco-top-signoff eco-signoff eco-selftest
+.PHONY: eco-pipe-steps eco-pipe-gds-steps eco-pipe-views-steps eco-top-steps eco-top-gds-steps
+
+# Detailed route, tried again while the router stops on a new pin without an
+# access point (DRT-1231): the pin goes on a list, and route.tcl clears the
+# nets of its cell and of the cells beside it. After ECO_ROUTE_RETRIES such
+# attempts, the last one routes every signal net afresh along the guides.
+# $(1) is the level's environment, $(2) its build folder.
+ECO_ROUTE_RETRIES = 2
+define eco_route
+	rm -f $(2)/reports/eco_route_access_pins.txt
+	for attempt in $$(seq 0 $(ECO_ROUTE_RETRIES)); do \
+		all=$$([ $$attempt -eq $(ECO_ROUTE_RETRIES) ] && echo 1 || echo 0); \
+		log=$(2)/logs/eco_route_$$attempt.log; \
+		ECO_ROUTE_ALL=$$all $(1) $(ECO_OPENROAD) -log $$log flow/eco/route.tcl && exit 0; \
+		pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+		[ -n "$$pins" ] || exit 1; \
+		echo "$$pins" >> $(2)/reports/eco_route_access_pins.txt; \
+	done; \
+	echo "detailed route: a pin without access point after routing every net afresh"; exit 1
+endef
+
+# srh_pipe
+ECO_PIPE_SDC = constraints/srh_pipe_func.sdc constraints/srh_pipe_shift.sdc constraints/srh_pipe_flow.sdc
+ECO_PIPE_FLOW = flow/common/asap7_init.tcl flow/common/asap7.mk flow/srh_pipe/settings.tcl \
+	flow/srh_pipe/report.tcl flow/eco/pipe_session.tcl
+
+eco-pipe: kit $(if $(filter build/srh_pipe,$(ECO_PIPE_START)),pipe-final)
+	@mkdir -p $(ECO_PIPE)/logs $(ECO_PIPE)/reports
+	$(STAMP) $(ECO_PIPE)/6_final.stamp --output $(ECO_PIPE)/6_final.odb --output $(ECO_PIPE)/6_final.def \
+		--output $(ECO_PIPE)/6_final.v \
+		--input $(ECO_PIPE_START)/6_final.odb $(addprefix --input ,$(ECO_KIT_FILES) $(ECO_PIPE_SDC)) \
+		$(addprefix --input ,$(ECO_PIPE_FLOW) $(ECO_SCRIPTS)) \
+		--value '$(FLOW_HOME)' --value '$(ASAP7_DONT_USE)' -- $(ECO_MAKE) eco-pipe-steps
+
+eco-pipe-steps:
+	ECO_DB=$(ECO_PIPE_START)/6_final.odb ECO_SPEF=$(ECO_PIPE)/eco_start.spef $(ECO_PIPE_ENV) \
+		$(ECO_OPENROAD) -log $(ECO_PIPE)/logs/eco_extract.log flow/eco/extract.tcl
+	$(ECO_PIPE_ENV) $(ECO_OPENROAD) -log $(ECO_PIPE)/logs/eco_repair.log flow/eco/repair.tcl
+	$(call eco_route,$(ECO_PIPE_ENV),$(ECO_PIPE))
+
+eco-pipe-gds: eco-pipe
+	$(STAMP) $(ECO_PIPE)/6_final_gds.stamp --output $(ECO_PIPE)/6_final.gds \
+		--input $(ECO_PIPE)/6_final.def --input flow/srh_pipe/gds.py \
+		--value '$(FLOW_HOME)' -- $(ECO_MAKE) eco-pipe-gds-steps
+
+eco-pipe-gds-steps:
+	$$PYTHON_EXE flow/srh_pipe/gds.py $(ECO_PIPE)/6_final.def $(ECO_PIPE)/6_final.gds \
+		> $(ECO_PIPE)/logs/6_final_gds.log 2>&1 || { tail $(ECO_PIPE)/logs/6_final_gds.log; exit 1; }
+	tail -2 $(ECO_PIPE)/logs/6_final_gds.log
+
+ECO_PIPE_VIEWS = $(ECO_PIPE)/views/srh_pipe.lef $(ECO_PIPE)/views/srh_pipe.v \
+	$(addprefix $(ECO_PIPE)/views/srh_pipe_,SS.lib TT.lib FF.lib SS.spef TT.spef FF.spef func.sdc shift.sdc)
+
+eco-pipe-views: eco-pipe
+	$(STAMP) $(ECO_PIPE)/views.stamp $(addprefix --output ,$(ECO_PIPE_VIEWS)) \
+		--input $(ECO_PIPE)/6_final.odb --input $(ECO_PIPE)/6_final.v $(addprefix --input ,$(ECO_KIT_FILES)) \
+		$(addprefix --input ,$(ECO_PIPE_SDC) constraints/srh_pipe_views.sdc $(ECO_PIPE_FLOW)) \
+		--input flow/eco/kit.tcl --input flow/eco/pipe_views.tcl \
+		--value '$(FLOW_HOME)' -- $(ECO_MAKE) eco-pipe-views-steps
+
+eco-pipe-views-steps:
+	@mkdir -p $(ECO_PIPE)/logs $(ECO_PIPE)/views
+	for view in lef extract; do \
+		ECO_VIEW=$$view $(ECO_PIPE_ENV) $(ECO_OPENROAD) -log $(ECO_PIPE)/logs/views_$$view.log \
+			flow/eco/pipe_views.tcl || exit 1; \
+	done
+	for corner in SS TT FF; do \
+		cp $(ECO_PIPE)/views/srh_pipe.spef $(ECO_PIPE)/views/srh_pipe_$$corner.spef; \
+		for step in report model; do \
+			ECO_VIEW=$$corner ECO_STEP=$$step $(ECO_PIPE_ENV) \
+				$(ECO_OPENROAD) -log $(ECO_PIPE)/logs/views_$${corner}_$$step.log flow/eco/pipe_views.tcl || exit 1; \
+		done; \
+	done
+	cp $(ECO_PIPE)/6_final.v $(ECO_PIPE)/views/srh_pipe.v
+	cp constraints/srh_pipe_func.sdc $(ECO_PIPE)/views/srh_pipe_func.sdc
+	cp constraints/srh_pipe_shift.sdc $(ECO_PIPE)/views/srh_pipe_shift.sdc
+
+# Own checks of the pipe's ECO: no barred cell, few changes, macros held
+eco-pipe-checks: eco-pipe
+	python3 scripts/check_banned.py --list build/kit/banned_cells.txt $(ECO_PIPE)/6_final.v
+	python3 scripts/eco_changes.py $(ECO_PIPE_START)/6_final.odb $(ECO_PIPE)/6_final.odb \
+		--list $(ECO_PIPE)/reports/eco_changed_cells.txt
+	python3 scripts/eco_macros.py $(ECO_PIPE_START)/6_final.odb $(ECO_PIPE)/6_final.odb
+
+eco-pipe-signoff: eco-pipe-gds eco-pipe-views eco-pipe-checks
+	signoff run signoff/srh_pipe_eco.toml -D start=$(ECO_PIPE_START) -D eco=$(ECO_PIPE) -j $(ECO_THREADS) \
+		--out $(ECO_PIPE_SIGNOFF)
+
+# srh_slice, with the ECO'd pipe's views
+ECO_TOP_SDC = constraints/srh_slice_func.sdc constraints/srh_slice_shift.sdc constraints/srh_slice_flow.sdc
+ECO_TOP_FLOW = flow/srh_slice/settings.tcl flow/srh_slice/settings_cts.tcl flow/srh_slice/init.tcl \
+	flow/srh_slice/report.tcl flow/srh_pipe/report.tcl flow/common/asap7.mk flow/eco/top_session.tcl
+ECO_TOP_PIPE_VIEWS = $(ECO_PIPE)/views/srh_pipe.lef $(addprefix $(ECO_PIPE)/views/srh_pipe_,SS.lib TT.lib FF.lib)
+
+eco-top: kit eco-pipe-views $(if $(filter build/srh_slice,$(ECO_TOP_START)),top-final)
+	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
+	$(STAMP) $(ECO_TOP)/6_final.stamp --output $(ECO_TOP)/6_final.odb --output $(ECO_TOP)/6_final.def \
+		--output $(ECO_TOP)/6_final.v \
+		--input $(ECO_TOP_START)/6_final.odb $(addprefix --input ,$(ECO_KIT_FILES) $(ECO_TOP_PIPE_VIEWS)) \
+		$(addprefix --input ,$(ECO_TOP_SDC) $(ECO_TOP_FLOW) $(ECO_SCRIPTS)) \
+		--value '$(FLOW_HOME)' --value '$(ASAP7_DONT_USE)' -- $(ECO_MAKE) eco-top-steps
+
+eco-top-steps:
+	ECO_DB=$(ECO_TOP_START)/6_final.odb ECO_SPEF=$(ECO_TOP)/eco_start.spef $(ECO_TOP_ENV) \
+		$(ECO_OPENROAD) -log $(ECO_TOP)/logs/eco_extract.log flow/eco/extract.tcl
+	$(ECO_TOP_ENV) $(ECO_OPENROAD) -log $(ECO_TOP)/logs/eco_repair.log flow/eco/repair.tcl
+	$(call eco_route,$(ECO_TOP_ENV),$(ECO_TOP))
+
+# The pipes' GDS is merged from the pipe's ECO build, the file that the sign-off names
+eco-top-gds: eco-top eco-pipe-gds
+	$(STAMP) $(ECO_TOP)/6_final_gds.stamp --output $(ECO_TOP)/6_final.gds \
+		--input $(ECO_TOP)/6_final.def --input $(ECO_PIPE)/views/srh_pipe.lef --input $(ECO_PIPE)/6_final.gds \
+		--input flow/srh_slice/gds.py --input flow/srh_pipe/gds.py \
+		--value '$(FLOW_HOME)' -- $(ECO_MAKE) eco-top-gds-steps
+
+eco-top-gds-steps:
+	$$PYTHON_EXE flow/srh_slice/gds.py $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds \
+		--block-lef $(ECO_PIPE)/views/srh_pipe.lef --block-gds $(ECO_PIPE)/6_final.gds \
+		> $(ECO_TOP)/logs/6_final_gds.log 2>&1 || { tail $(ECO_TOP)/logs/6_final_gds.log; exit 1; }
+	tail -3 $(ECO_TOP)/logs/6_final_gds.log
+
+eco-top-checks: eco-top
+	python3 scripts/check_banned.py --list build/kit/banned_cells.txt $(ECO_TOP)/6_final.v
+	python3 scripts/eco_changes.py $(ECO_TOP_START)/6_final.odb $(ECO_TOP)/6_final.odb \
+		--list $(ECO_TOP)/reports/eco_changed_cells.txt
+	python3 scripts/eco_macros.py $(ECO_TOP_START)/6_final.odb $(ECO_TOP)/6_final.odb
+
+eco-top-signoff: eco-top-gds eco-top-checks
+	signoff run signoff/srh_slice_eco.toml -D start=$(ECO_TOP_START) -D eco=$(ECO_TOP) -D pipe=$(ECO_PIPE) \
+		-D pipe_signoff=$(ECO_PIPE_SIGNOFF) -j $(ECO_THREADS) --out $(ECO_TOP_SIGNOFF)
+
+eco-signoff: eco-pipe-signoff eco-top-signoff
+
+# Fail-once tests of the ECO's own checks, each on a bad input made from a
+# real database or netlist: a flop of the ECO'd pipe turned SLVT, the pipe's
+# placed database as the start (the tree and hold repair lie between), and
+# one macro moved in memory
+ECO_SELFTEST = build/eco_selftest
+ECO_TESTS = banned_pipe changes_pipe macros_pipe macros_top
+
+define eco_fails
+	@mkdir -p $(ECO_SELFTEST)/logs
+	@log=$(ECO_SELFTEST)/logs/$(1).log; \
+	if $(2) > $$log 2>&1; then \
+		echo "FAIL $(1): the check passed on its bad input" | tee $$log.status; \
+	elif grep -q -- '$(3)' $$log; then \
+		echo "PASS $(1): failed as it must, $$(grep -m1 -- '$(3)' $$log)" | tee $$log.status; \
+	else \
+		echo "FAIL $(1): failed, but not with '$(3)' (see $$log)" | tee $$log.status; \
+	fi
+endef
+
+.PHONY: $(addprefix eco-test-,$(ECO_TESTS))
+
+eco-selftest:
+	@rm -f $(ECO_SELFTEST)/logs/*.status
+	-@$(ECO_MAKE) -k $(addprefix eco-test-,$(ECO_TESTS))
+	@failed=0; echo; \
+	for name in $(ECO_TESTS); do \
+		file=$(ECO_SELFTEST)/logs/$$name.log.status; \
+		if [ ! -f $$file ]; then echo "FAIL $$name: did not run"; failed=$$((failed + 1)); \
+		else cat $$file; grep -q '^FAIL' $$file && failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$(words $(ECO_TESTS)) tests, $$failed failed or not run"; \
+	[ $$failed -eq 0 ]
+
+ECO_BANNED_VERDICT = check_banned: FAIL, 1 banned instance (SDFHx1_ASAP7_75t_SL)
+ECO_CHANGES_VERDICT = eco_changes: FAIL, [0-9]* of [0-9]* cells changed
+ECO_MACROS_VERDICT = eco_macros: FAIL, 1 faults in
+
+eco-test-banned_pipe: $(ECO_PIPE)/6_final.v
+	@mkdir -p $(ECO_SELFTEST)
+	sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_SL /' $< > $(ECO_SELFTEST)/banned_pipe.v
+	$(call eco_fails,banned_pipe,python3 scripts/check_banned.py --list build/kit/banned_cells.txt \
+		$(ECO_SELFTEST)/banned_pipe.v,$(ECO_BANNED_VERDICT))
+
+eco-test-changes_pipe: $(ECO_PIPE)/6_final.odb
+	$(call eco_fails,changes_pipe,python3 scripts/eco_changes.py $(ECO_PIPE_START)/3_place.odb $<,$(ECO_CHANGES_VERDICT))
+
+eco-test-macros_pipe: $(ECO_PIPE)/6_final.odb
+	$(call eco_fails,macros_pipe,python3 scripts/eco_macros.py $(ECO_PIPE_START)/6_final.odb $< --fault,$(ECO_MACROS_VERDICT))
+
+eco-test-macros_top: $(ECO_TOP)/6_final.odb
+	$(call eco_fails,macros_top,python3 scripts/eco_macros.py $(ECO_TOP_START)/6_final.odb $< --fault,$(ECO_MACROS_VERDICT))

@@ -1,0 +1,114 @@
+srh_pipe: kit-update ECO
+========================
+
+The ECO ran on the pipe signed off on the 82.944 x 132.84 um outline (the
+database before the rebuild on the new outline), with the updated kit from
+``make kit``. It followed ``flow/eco``: extraction with the kit's rules in a
+session of its own, repair at SS and FF on that SPEF, legalization with
+every unchanged cell locked, incremental global route, detailed route, fill,
+then GDS, views and LEF one session a corner. The runs below used
+``build/eco_dev/srh_pipe``.
+
+What the update costs the pipe
+------------------------------
+
+Under the updated kit the pipe still met every target before any change.
+The wire capacitance rose from 32.42 pF to 36.33 pF (12.1%), setup at SS
+lost 12 ps, and no pin broke a slew, capacitance or fanout limit. Hold at
+FF was 6.0 ps against the flow's 10 ps margin on 86 endpoints, so the
+repair added hold cells only::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 86 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 85 hold buffers.
+
+Slack in ps, from our own extraction and the flow's constraints (scan
+enable free):
+
+====== ====== ============== ================ ==============
+Corner Check  Installed kit  Updated, before  Updated, after
+====== ====== ============== ================ ==============
+SS     setup  43.4           31.3             29.6
+SS     hold   13.7           14.4             20.7
+FF     setup  194.8          188.8            187.3
+FF     hold   4.4            6.0              7.1
+====== ====== ============== ================ ==============
+
+The first column is the flow's final report of the signed-off pipe, the
+second ``reports/eco_start_slack.txt`` and the third the views' reports
+``reports/6_final_SS_slack.txt`` and ``6_final_FF_slack.txt``. Sign-off
+read the same layout a little better for setup and a little worse for
+hold:
+
+====================== ============================ ==========================
+Figure                 Signed off, installed kit    ECO, updated kit
+====================== ============================ ==========================
+Setup at SS (func)     +51.8 ps                     +40.0 ps
+Hold at FF (func)      +2.4 ps                      +4.6 ps
+Wire capacitance       32.42 pF                     36.33 pF
+Cells added            (start)                      85
+Cells resized, moved   (start)                      0, 0
+Nets rerouted          (start)                      424
+Router violations      0                            0
+====================== ============================ ==========================
+
+The change count is 85 of 27,149 cells (0.31%), and no barred cell is in
+the final netlist (25,684 instances). Both SRAMs kept their origin and
+orientation.
+
+Detailed route
+--------------
+
+The router stopped three times on a flop pin without an access point, each
+time on a pin that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_segment.da_chunk\[86\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_format.e8_rewrite\[627\]$_SDFF_PP0_/D does not have access point
+    [ERROR DRT-1231] Pin u_decode.e1_srh_length\[9\]$_DFF_P_/D does not have access point
+
+The first came in the first pass (about 20 minutes in), the others in the
+third. The old wire of the SE pin meets the pin's M2 bar at its west end,
+while the pin's access point in the database is at its east end, so a
+routing window that holds the wire's end but not the access point finds no
+way into the pin. The same pin had stopped the earlier hold ECO. Each stop
+costs a whole attempt (20 to 40 minutes at 4 threads), so the pin now goes
+on a list, and the next attempt clears the nets of its cell and of the
+cells beside it. After two such attempts the last one clears every signal
+wire and routes the level afresh along its guides.
+
+The first run cleared the nets of every cell within 1 um of a new cell in
+its row and the rows above and below (1,157 nets), and the router's first
+pass left 1,564 violations. Clearing only the same row within 0.5 um
+(447 nets, 277 of them with wires) left 778. With the three pins cleared
+(20 nets of 7 cells), the route converged::
+
+    [INFO DRT-0199]   Number of violations = 782.
+    [INFO DRT-0199]   Number of violations = 155.
+    [INFO DRT-0199]   Number of violations = 125.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 02:59:40, elapsed time = 00:46:51, memory = 9372.00 (MB), peak = 10555.93 (MB)
+
+That run wrote the final database, DEF and netlist, and then stopped with a
+Tcl error (``can not find channel named "file5"``) whose cause we did not
+find. The script then caught the router's messages with
+``utl::teeStringBegin``, and a short test without the router did not show
+the error. The route script no longer catches them, and the make recipe
+reads the pin from the router's log instead. The final files of that run
+are complete and are the ones signed off. Note that it ran with the
+three pins already on the list, as a make run would only after its own two
+failed attempts.
+
+Sign-off
+--------
+
+``signoff run signoff/srh_pipe_eco.toml`` on this layout passed 29 checks
+(``frozen`` with logic, pins, pin order and outline unchanged) and ended
+with SIGNOFF FAIL on ``record`` alone, because ``runs/signoff.csv`` has no
+row for ``srh_pipe_eco`` yet. Such a row comes from a run with ``--record``.
+
+What was not checked
+--------------------
+
+The ECO has not yet run on the rebuilt pipe (83.808 x 133.38 um), and not
+through ``make`` from end to end. The swap of barred cells found none to
+swap, so its code has not changed a cell.

@@ -112,3 +112,29 @@ What was not checked
 The ECO has not yet run on the rebuilt pipe (83.808 x 133.38 um), and not
 through ``make`` from end to end. The swap of barred cells found none to
 swap, so its code has not changed a cell.
+
+On the 83.808 x 133.38 um pipe
+------------------------------
+
+``make eco-pipe-gds eco-pipe-views`` on the rebuilt pipe (the frozen
+pipe's ``build/srh_pipe/6_final.odb``) added 189 hold cells and changed
+nothing else (``eco_changes.py``: 189 of 27,139 cells, 0.70%). The router
+converged in its first attempt (1,563, 211, 171, 10 and 0 violations), so
+no DRT-1231 retry was needed. In the flow's extraction with the updated
+rules:
+
+====== ====== ================ ==============
+Corner Check  Updated, before  Updated, after
+====== ====== ================ ==============
+SS     setup  28.3             28.5
+SS     hold   16.1             17.8
+FF     setup  187.4            187.7
+FF     hold   0.1              9.5
+====== ====== ================ ==============
+
+``check_banned.py`` finds no barred cell among 25,771 instances, and
+``eco_macros.py`` finds both SRAMs at their start's origin and
+orientation. The database was built with ``flow/eco/repair.tcl`` as it
+stood before its last change, and a second ``make`` started the stage
+again on that change; that run was stopped, so the figures above come from
+the earlier script.

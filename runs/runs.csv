@@ -41,3 +41,5 @@ slice_place_4,srh_slice,placement,,,,0,,,2026-12-25,3698a39,stopped: DPL-0033 on
 slice_grt_3,srh_slice,global route,,,,,,,2026-12-25,3698a39,stopped: EST-0104 in repair after the rebalance in the same session; rebalance given a session of its own
 slice_grt_4,srh_slice,global route,26.9,0,4.4,0,,,2026-12-25,4e71c42,after repair; pipe pins 4.6 ps apart; top flops +5.4 ps SS and -10.5 ps FF from the pipes' flops
 slice_final_3,srh_slice,final,43.5,0,12.7,0,0,52775.9,2026-12-25,4e71c42,sign-off: every design check passes; fails only levels and two stale pending rows; flat insertion 522.9 ps and skew 54.9 ps; flat hold -3.1 ps on the pipe's SRAM input
+slice_final_3b,srh_slice,sign-off,43.5,0,12.7,0,0,52775.9,2026-12-26,4266240,whole sign-off again after the pipe's OPEN run; SIGNOFF OPEN srh_slice (28 passed; open: levels); recorded
+pipe_eco_1,srh_pipe_eco,kit-update ECO,28.5,0,9.5,0,0,,2026-12-26,30faee0,updated kit; 189 hold cells added (0.70%); route clean in the first attempt; flow extraction figures; built before the last repair.tcl change

@@ -285,6 +285,16 @@ timing repair on the heavier wires. The ECO works on the routed databases
 with pins, outlines and macros fixed, and must change under 8% of each
 level's instances.
 
+The ECO's change count compares each level's final ECO database with its
+signed-off database, cell by cell and by instance name. Fill is left out
+on both sides, because the ECO removes the fill and places it again. A
+cell counts once: as added if its name is only in the final database, as
+removed if only in the start, as resized if its master differs, and as
+moved if its master is the same but its origin or orientation differs.
+The total over the number of cells in the start database (standard cells,
+taps and macros) must stay under 8% at each level
+(``scripts/eco_changes.py``).
+
 Sizes
 -----
 

@@ -43,8 +43,8 @@ hold:
 ====================== ============================ ==========================
 Figure                 Signed off, installed kit    ECO, updated kit
 ====================== ============================ ==========================
-Setup at SS (func)     +51.8 ps                     +40.0 ps
-Hold at FF (func)      +2.4 ps                      +4.6 ps
+Worst setup            +51.8 ps                     +40.0 ps (SS)
+Worst hold             +2.4 ps                      +4.6 ps (FF)
 Wire capacitance       32.42 pF                     36.33 pF
 Cells added            (start)                      85
 Cells resized, moved   (start)                      0, 0
@@ -106,13 +106,6 @@ Sign-off
 with SIGNOFF FAIL on ``record`` alone, because ``runs/signoff.csv`` has no
 row for ``srh_pipe_eco`` yet. Such a row comes from a run with ``--record``.
 
-What was not checked
---------------------
-
-The ECO has not yet run on the rebuilt pipe (83.808 x 133.38 um), and not
-through ``make`` from end to end. The swap of barred cells found none to
-swap, so its code has not changed a cell.
-
 On the 83.808 x 133.38 um pipe
 ------------------------------
 
@@ -138,3 +131,59 @@ orientation. The database was built with ``flow/eco/repair.tcl`` as it
 stood before its last change, and a second ``make`` started the stage
 again on that change; that run was stopped, so the figures above come from
 the earlier script.
+
+The top on the ECO'd pipe
+-------------------------
+
+The stages also ran on the last routed slice, timed with the views of the
+ECO'd 82.944 x 132.84 um pipe of the first sections. Before any change,
+setup at SS was +14.5 ps and hold at FF +3.2 ps, and eleven pins broke a
+slew limit, ten of them pipe inputs fed by the list-return repeaters::
+
+    u_pipe2/lst_list[127]                 150.00  173.04  -23.04 (VIOLATED)
+    u_pipe0/lst_list[136]                 150.00  163.48  -13.48 (VIOLATED)
+    u_pipe1/lst_list[259]                 150.00  156.16   -6.16 (VIOLATED)
+
+The repeater itself switches in 19 ps, and the slew builds up along its
+last wire (56 ps of wire delay to ``u_pipe2/lst_list[127]``), so a larger
+repeater would not help. The repair puts a BUFx4 at every pipe input within
+10% of the model's 150 ps limit (38 pins, the worst 173.0 ps), resized one
+hold cell whose output slew was 324 ps against 320, and added one hold
+cell. That is 40 of 22,411 cells (0.18%). The router ended clean in one
+attempt, with no pin lacking an access point::
+
+    [INFO DRT-0199]   Number of violations = 1237.
+    [INFO DRT-0199]   Number of violations = 34.
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 03:22:31, elapsed time = 00:52:50, memory = 14859.54 (MB), peak = 19202.11 (MB)
+
+Sign-off of the top (``signoff/srh_slice_eco.toml``), against the last
+recorded run of the routed slice in the installed kit:
+
+====================== ============================ ==========================
+Figure                 Routed slice, installed kit  ECO, updated kit
+====================== ============================ ==========================
+Worst setup            +36.5 ps                     +12.6 ps (SS)
+Worst hold             +13.7 ps                     +15.4 ps (FF)
+Slew at pipe inputs    156.6 ps (over 150)          passed
+Routing markers        1 (M3 spacing)               0
+Cells added, resized   (start)                      39, 1
+Nets rerouted          (start)                      109
+====================== ============================ ==========================
+
+The run passed 29 checks and failed two. ``levels`` failed because the
+pipe's own run says FAIL (for ``record`` alone), and ``record`` failed for
+the same missing row as the pipe's.
+
+What was not checked
+--------------------
+
+The top's stages were run one by one with the same scripts and recipes, not
+through ``make eco-top``, and the top has not yet run on the rebuilt pipe.
+The swap of barred cells found none to swap on either level. It was tried
+once in memory, with one flop made SLVT and one inverter made INVxp67, and
+swapped both back. The project's own flat checks (flat timing, clock tree,
+scan flush) were not run on the ECO'd levels. We did not confirm that the
+installed-kit figures of the slice come from exactly the database that the
+ECO started from.

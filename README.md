@@ -21,7 +21,8 @@ pending row (`SIGNOFF OPEN srh_pipe`, recorded). Flat, the slice meets setup, ev
 hold path through the top, insertion (522.9 ps) and skew (54.9 ps), and
 misses hold only on that same pipe endpoint in each pipe (-3.1 ps). The
 kit update's wires leave insertion at 537.0 ps and skew at 53.8 ps. The
-kit-update ECO of the pipe is routed; the top's is not yet run. The RTL is frozen at commit e3add07.
+kit-update ECO of the pipe passes its sign-off (`SIGNOFF PASS
+srh_pipe_eco`); the top's ECO is not yet run on the rebuilt slice. The RTL is frozen at commit e3add07.
 CI (`make ci`) passed on a fresh clone of commit 6882b1a.
 
 ## Targets and results
@@ -107,10 +108,12 @@ Open (rows of `signoff/pending`, or listed here):
   resized or moved, no barred cell, both SRAMs in place) and routed clean;
   under the updated kit the pipe then reads setup +28.5 ps at SS and hold
   +9.5 ps at FF in the flow's extraction (`build/srh_pipe_eco/reports`).
-  That database was built before the last change to `flow/eco/repair.tcl`
-  in commit 30faee0, so a rebuild by `make` may differ. Its sign-off, the
-  top's ECO and its sign-off, and the flat timing of the ECO'd slice are
-  not done.
+  Its whole sign-off gives `SIGNOFF PASS srh_pipe_eco` (29 passed,
+  recorded). That database was built before the last change to
+  `flow/eco/repair.tcl` in commit 30faee0, so a rebuild by `make` may
+  differ. The top's ECO on the rebuilt slice and its sign-off, the flat
+  timing of the ECO'd slice, the hand-off views and the release are not
+  done.
 - The list return on M2 trunks: about a quarter of the trunk length.
 - Cells: 134,260 against about 108,000. Hold cells are most of the excess
   (about 3,700 in each pipe and 3,663 in the top) with the top's 6,832

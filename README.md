@@ -17,13 +17,16 @@ The design is **not signed off**. Both levels were rebuilt in this round:
 the pipe on an 83.808 x 133.38 um outline (1:1.591, 52.7% utilization)
 and the slice top on it with a new clock trunk. The pipe's whole sign-off
 fails only hold at FF on one SRAM input, by 2.9 ps, which is now a
-pending row (`SIGNOFF OPEN srh_pipe`, recorded). Flat, the slice meets setup, every
+pending row (`SIGNOFF OPEN srh_pipe`, recorded), and the top's reads
+`SIGNOFF OPEN srh_slice` on that alone. Flat, the slice meets setup, every
 hold path through the top, insertion (522.9 ps) and skew (54.9 ps), and
 misses hold only on that same pipe endpoint in each pipe (-3.1 ps). The
 kit update's wires leave insertion at 537.0 ps and skew at 53.8 ps. The
 kit-update ECO of the pipe passes its sign-off (`SIGNOFF PASS
-srh_pipe_eco`); the top's ECO is not yet run on the rebuilt slice. The RTL is frozen at commit e3add07.
-CI (`make ci`) passed on a fresh clone of commit 6882b1a.
+srh_pipe_eco`); the top's ECO is not yet run on the rebuilt slice. The
+RTL is frozen at commit e3add07. CI (`make ci`) passed on a fresh clone of
+commit 30faee0, the last commit that changed anything but documents and
+records.
 
 ## Targets and results
 

@@ -95,8 +95,7 @@ pipe-route-steps:
 	$(OPENROAD) -log $(PIPE)/logs/5_1_grt.log flow/srh_pipe/grt.tcl
 	$(OPENROAD) -log $(PIPE)/logs/5_route.log flow/srh_pipe/route.tcl
 
-# Hold ECO on the routed pipe, outside the chain. It routes clean with its
-# padding, but it changes the pipe's timing models and so every top stage.
+# Hold ECO on the routed pipe, against extracted wires
 pipe-eco: pipe-route
 	$(STAMP) $(PIPE)/5_2_eco.stamp --output $(PIPE)/5_2_eco.odb \
 		--input $(PIPE)/5_route.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_CORNERS)) \
@@ -108,10 +107,10 @@ pipe-eco-steps:
 	PIPE_ECO_STEP=extract $(OPENROAD) -log $(PIPE)/logs/5_2_eco_extract.log flow/srh_pipe/eco_hold.tcl
 	PIPE_ECO_STEP=repair $(OPENROAD) -log $(PIPE)/logs/5_2_eco.log flow/srh_pipe/eco_hold.tcl
 
-pipe-final: pipe-route
+pipe-final: pipe-eco
 	$(STAMP) $(PIPE)/6_final.stamp --output $(PIPE)/6_final.odb --output $(PIPE)/6_final.def \
 		--output $(PIPE)/6_final.v --output doc/images/srh_pipe_route.png \
-		--input $(PIPE)/5_route.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_COMMON)) \
+		--input $(PIPE)/5_2_eco.odb $(addprefix --input ,$(PIPE_SDC) $(PIPE_COMMON)) \
 		--input flow/srh_pipe/final.tcl \
 		--value '$(FLOW_HOME)' -- $(MAKE) --no-print-directory pipe-final-steps
 

@@ -64,8 +64,14 @@ loaded net without parasitics (inside a pipe, at the top or across the
 boundary), on a register clock pin that no clock reaches, and on any warning
 of OpenSTA (a SPEF net or an SDC object not found, a cell without a model)
 other than the black boxes it makes for tap and fill cells. It reports
-WNS, TNS and the number of failing endpoints, and the worst setup and hold
-path through the input pins and through the output pins of each pipe. The
+WNS, TNS and the number of failing endpoints, the worst setup and hold
+path through the input pins and through the output pins of each pipe, and
+the worst path of each named group over the four pipes: the list return
+(through the ``lst_`` pins), the requests (through the ``req_`` pins), the
+segment select (into the segment unit's E3 registers), the segment unit's
+other registers and every other path. A negative slack in a group fails it
+by name. The group report, ``scripts/flat_groups.tcl``, is shared with the
+kit margins. The
 ten worst paths, whole design and across the boundary, are in
 ``setup.rpt``, ``hold.rpt``, ``setup_boundary.rpt`` and ``hold_boundary.rpt``
 of each session's folder.
@@ -345,6 +351,8 @@ Variable                   Default
 ``CHECK_TOP_NETLIST``      ``build/srh_slice/6_final.v``
 ``CHECK_TOP_SPEF``         ``build/checks/top_spef/srh_slice.spef``, extracted from
                            ``CHECK_TOP_DB`` with the kit's rules
+``CHECK_RULES``            The kit's extraction rules, for that SPEF
+``CHECKS``                 ``build/checks``
 ========================== ==============================================================
 
 The steps are ``slvt_share`` (both databases), ``floorplan_pipe``,
@@ -353,6 +361,14 @@ The steps are ``slvt_share`` (both databases), ``floorplan_pipe``,
 ``reset_x_gate``. The flat steps take four (timing) and three (clock)
 sessions of several minutes each, two at a time on one thread each.
 ``bus_m4`` takes one session of about two minutes after its two extractions.
+
+``make eco-checks`` runs the same steps, ``bus_m4`` aside, on the levels of
+the kit-update ECO, into ``build/eco_checks``. The flat steps then read the
+updated kit's Liberty (``FLAT_LIBERTY``), the ECO'd pipe's SPEF from its
+views and the ECO'd top's SPEF extracted with the updated rules
+(``CHECK_RULES``). ``bus_m4`` is left out there, because it scales M4 once
+more on top of the updated rules; the list return and requests are
+reported by name in the flat timing instead.
 
 ``make checks-selftest`` runs each fail-once test and expects the script to
 fail with the words given below. A test whose script passes, or fails for

@@ -16,6 +16,8 @@ CHECK_PIPE_SPEF ?= build/srh_pipe/views/srh_pipe_{corner}.spef
 CHECK_TOP_DB ?= build/srh_slice/6_final.odb
 CHECK_TOP_NETLIST ?= build/srh_slice/6_final.v
 CHECK_TOP_SPEF ?= $(CHECKS)/top_spef/srh_slice.spef
+# Extraction rules of the top's SPEF, the kit's unless named
+CHECK_RULES ?=
 CHECK_FLAT = --top-netlist $(CHECK_TOP_NETLIST) --pipe-netlist $(CHECK_PIPE_NETLIST) \
 	--pipe-spef '$(CHECK_PIPE_SPEF)' --top-spef '$(CHECK_TOP_SPEF)'
 
@@ -81,7 +83,8 @@ checks-top-spef: $(CHECKS)/top_spef/srh_slice.spef
 
 $(CHECKS)/top_spef/srh_slice.spef: $(CHECK_TOP_DB) scripts/extract_spef.tcl
 	@mkdir -p $(@D)
-	echo 'set database $(CHECK_TOP_DB); set spef $@.tmp; source scripts/extract_spef.tcl' > $(@D)/run.tcl
+	echo 'set database $(CHECK_TOP_DB); set spef $@.tmp; $(if $(CHECK_RULES),set rules $(CHECK_RULES); )source scripts/extract_spef.tcl' \
+		> $(@D)/run.tcl
 	$(CHECK_OPENROAD) -log $(@D)/extract.log $(@D)/run.tcl
 	mv $@.tmp $@
 

@@ -9,7 +9,9 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+# The updated kit's copy can stand in for the installed libraries (FLAT_LIBERTY)
+KIT = Path(os.environ.get("FLAT_LIBERTY")
+           or Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM")
 SESSION = ROOT / "scripts/flat_session.tcl"
 PIPES = ["u_pipe0", "u_pipe1", "u_pipe2", "u_pipe3"]
 SRAMS = ["fakeram_256x64", "fakeram_256x128"]

@@ -10,7 +10,9 @@ import flat_sta  # noqa: E402
 from flat_sta import Failure, field, number  # noqa: E402
 
 NAME = "flat_timing"
-REPORT = flat_sta.ROOT / "scripts/flat_timing.tcl"
+REPORTS = [flat_sta.ROOT / "scripts/flat_timing.tcl", flat_sta.ROOT / "scripts/flat_groups.tcl"]
+GROUPS = [("list", "list return"), ("request", "requests"), ("select", "segment select"),
+          ("segment", "segment unit, rest"), ("rest", "other paths")]
 
 
 def main():
@@ -30,7 +32,7 @@ def main():
                 if not sdc.is_file():
                     raise Failure(f"missing {sdc}")
                 script = flat_sta.session_script(out / f"{mode}_{corner}", corner, sdc, pipe_spef, top_spef,
-                                                 args, [REPORT], fault_line(args.fault))
+                                                 args, REPORTS, fault_line(args.fault))
                 jobs.append(((mode, corner), script))
         print("top netlist  " + flat_sta.describe(args.top_netlist))
         print("pipe netlist " + flat_sta.describe(args.pipe_netlist))
@@ -74,6 +76,34 @@ def main():
                             continue
                         crossings.append((mode, corner, pipe, direction, check, number(values[0]),
                                           values[1], values[2]))
+            if ["groups", "end"] not in lines:
+                raise Failure(f"{mode} {corner}: the group report did not finish")
+    except Failure as failure:
+        sys.exit(f"{NAME}: FAIL, {failure}")
+
+    # Named groups, worst over the pipes
+    print(f"\nworst path of each group, over the four pipes\n{'group':<20} {'mode':<6} {'corner':<6} "
+          f"{'check':<6} {'slack ps':>9}  startpoint -> endpoint")
+    try:
+        for group, label in GROUPS:
+            for (mode, corner), (lines, _) in results.items():
+                for check in ("setup", "hold"):
+                    found = []
+                    for line in lines:
+                        if line[:2] != ["group", group] or line[3] != check:
+                            continue
+                        if line[4:] == ["none"]:
+                            continue
+                        if len(line) != 7:
+                            raise Failure(f"unparsed line: FLAT {' '.join(line)}")
+                        found.append((number(line[4]), line[5], line[6]))
+                    if not found:
+                        print(f"{label:<20} {mode:<6} {corner:<6} {check:<6} {'none':>9}")
+                        continue
+                    slack, start, end = min(found)
+                    print(f"{label:<20} {mode:<6} {corner:<6} {check:<6} {slack:>9.1f}  {start} -> {end}")
+                    if slack < 0:
+                        failures.append(f"{mode} {corner} {check} on the {label}: {slack:.1f} ps ({start} -> {end})")
     except Failure as failure:
         sys.exit(f"{NAME}: FAIL, {failure}")
 

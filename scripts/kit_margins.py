@@ -22,7 +22,7 @@ NAME = "kit_margins"
 ROOT = flat_sta.ROOT
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 EXTRACT = ROOT / "scripts/extract_spef.tcl"
-REPORTS = [ROOT / "scripts/flat_timing.tcl", ROOT / "scripts/flat_clock.tcl"]
+REPORTS = [ROOT / "scripts/flat_timing.tcl", ROOT / "scripts/flat_clock.tcl", ROOT / "scripts/flat_groups.tcl"]
 KITS = ["installed", "updated"]
 CORNERS = ["SS", "FF"]
 
@@ -37,8 +37,8 @@ GROUPS = [("list", "list return (lst_ into the pipes)"),
           ("rest", "worst of the other paths"),
           ("design", "whole design")]
 
-GROUP_REPORT = r"""
-# Margins by group, after flat_session.tcl and flat_timing.tcl; FLAT lines in ps
+KIT_REPORT = r"""
+# Cells barred in the libraries read
 
 set dont_use 0
 foreach cell [get_lib_cells */*] {
@@ -47,105 +47,6 @@ foreach cell [get_lib_cells */*] {
   }
 }
 puts "FLAT kit dont_use $dont_use"
-
-proc worst {side args} {
-  set found ""
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
-    if {$found eq "" || [get_property $path slack] < [get_property $found slack]} {
-      set found $path
-    }
-  }
-  return $found
-}
-
-proc emit {group scope check path} {
-  if {$path eq ""} {
-    puts "FLAT group $group $scope $check none"
-    return
-  }
-  puts "FLAT group $group $scope $check [format %.1f [get_property $path slack]]\
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
-}
-
-# D pins of the segment unit's registers, E3 apart
-set select [dict create]
-set segment [dict create]
-foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] ne "D"} {
-    continue
-  }
-  if {[regexp {^(u_pipe[0-3])/u_segment\.(e3_)?} [get_full_name $pin] -> instance stage]} {
-    if {$stage ne ""} {
-      dict lappend select $instance $pin
-    } else {
-      dict lappend segment $instance $pin
-    }
-  }
-}
-
-# Groups, by pipe
-foreach instance $pipe_instances {
-  if {![dict exists $select $instance] || ![dict exists $segment $instance]} {
-    error "no segment unit registers in $instance"
-  }
-  set list_pins [get_pins $instance/lst_*]
-  set request_pins [get_pins $instance/req_*]
-  foreach {check side} {setup max hold min} {
-    emit list $instance $check [worst $side -through $list_pins]
-    emit request $instance $check [worst $side -through $request_pins]
-    emit select $instance $check [worst $side -to [dict get $select $instance]]
-    emit segment $instance $check [worst $side -to [dict get $segment $instance]]
-  }
-}
-
-# A path crosses the list or request bus where it steps into or out of a pipe
-# on a net that the pipe names lst_ or req_ (the port net of its pin buffer).
-proc on_bus {path} {
-  set previous ""
-  set previous_pin ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set level [expr {[regexp {^(u_pipe[0-3])/} [get_full_name $pin] -> instance] ? $instance : "top"}]
-    if {$previous ne "" && $level ne $previous} {
-      foreach side [list $pin $previous_pin] {
-        set net [get_nets -quiet -of_objects $side]
-        if {$net ne "" && [regexp {^u_pipe[0-3]/(lst_|req_)} [get_full_name $net]]} {
-          return 1
-        }
-      }
-    }
-    set previous $level
-    set previous_pin $pin
-  }
-  return 0
-}
-
-proc in_segment {path} {
-  set pin [get_property $path endpoint]
-  expr {[get_property $pin lib_pin_name] eq "D" && [regexp {^u_pipe[0-3]/u_segment\.} [get_full_name $pin]]}
-}
-
-# Worst path outside the groups
-foreach {check side} {setup max hold min} {
-  set ranked {}
-  foreach path [find_timing_paths -path_delay $side -group_path_count 400 -endpoint_path_count 1] {
-    lappend ranked [list [get_property $path slack] $path]
-  }
-  set found ""
-  set skipped 0
-  foreach pair [lsort -real -index 0 $ranked] {
-    set path [lindex $pair 1]
-    if {[in_segment $path] || [on_bus $path]} {
-      incr skipped
-      continue
-    }
-    set found $path
-    break
-  }
-  puts "FLAT skipped $check $skipped"
-  emit rest all $check $found
-}
-puts "FLAT end"
 """
 
 
@@ -309,12 +210,12 @@ def main():
             session = argparse.Namespace(top_netlist=copies["srh_slice.v"], pipe_netlist=copies["srh_pipe.v"],
                                          pipe_spef=str(spefs[("srh_pipe", name)]),
                                          top_spef=str(spefs[("srh_slice", name)]), no_top_spef=False)
-            group_report = out / "kit_groups.tcl"
-            group_report.write_text(GROUP_REPORT)
+            kit_report = out / "kit_dont_use.tcl"
+            kit_report.write_text(KIT_REPORT)
             for corner in CORNERS:
                 pipe_spef, top_spef = flat_sta.inputs(session, corner)
                 script = flat_sta.session_script(out / name / f"func_{corner}", corner, args.sdc.resolve(),
-                                                 pipe_spef, top_spef, session, [*REPORTS, group_report])
+                                                 pipe_spef, top_spef, session, [*REPORTS, kit_report])
                 jobs.append(((name, corner), script))
         results = flat_sta.run_all(jobs, args.timeout)
 

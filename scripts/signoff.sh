@@ -1,44 +1,88 @@
 #!/usr/bin/env bash
-# Every level from its sources to GDS, the sign-off command at each level, then the project's own checks
+# Both levels from their sources to GDS, the kit-update ECO of each, the
+# sign-off command at all four levels, the project's own checks and the
+# hand-off views. Independent steps run side by side, about 15 cores at most.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff
-log=build/signoff/make_signoff.log
-: >"$log"
-failed=()
+out=build/signoff
+mkdir -p "$out/logs"
+rm -f "$out"/logs/*.status
+order=()
 
+# One step in the background: its log in build/signoff/logs, its result in a
+# status file that the summary reads
 step() {
   local name=$1
   shift
-  local start=$SECONDS
-  echo "== $name: $*" | tee -a "$log"
-  if "$@" >>"$log" 2>&1; then
-    echo "ok   $name ($((SECONDS - start)) s)"
-  else
-    failed+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
-  fi
+  order+=("$name")
+  (
+    start=$SECONDS
+    echo "== $name" >"$out/logs/$name.log"
+    if "$@" >>"$out/logs/$name.log" 2>&1; then
+      echo "ok   $name ($((SECONDS - start)) s)" | tee "$out/logs/$name.status"
+    else
+      echo "FAIL $name ($((SECONDS - start)) s), log $out/logs/$name.log" | tee "$out/logs/$name.status"
+    fi
+  ) &
 }
 
-# The verdict line decides: only PASS is signed off, OPEN means every miss is pending
+# Only the verdict line decides, and only PASS is signed off
 verdict() {
   local name=$1
-  local out=build/signoff/$name
-  signoff run "signoff/$name.toml" -j "${THREADS:-8}" --record --out "$out" >"$out.log" 2>&1
-  tail -1 "$out.log"
-  tail -1 "$out.log" | grep -q "^SIGNOFF PASS"
+  shift
+  signoff run "signoff/$name.toml" -j 4 --record --out "$out/$name" "$@" >"$out/$name.log" 2>&1
+  tail -1 "$out/$name.log"
+  tail -1 "$out/$name.log" | grep -q "^SIGNOFF PASS"
 }
 
-step pipe_layout make pipe-gds pipe-views
-step pipe_signoff verdict srh_pipe
-step top_layout make top-gds slice-views
-step top_signoff verdict srh_slice
-step checks make checks
-step kit make kit kit-selftest kit-banned kit-margins
+# A step that needs an earlier one waits for it
+after() {
+  local name
+  for name in "$@"; do
+    grep -q "^ok " "$out/logs/$name.status" 2>/dev/null || return 1
+  done
+}
 
+eco_paths=(-D start=build/srh_pipe -D eco=build/srh_pipe_eco)
+eco_top_paths=(-D start=build/srh_slice -D eco=build/srh_slice_eco -D pipe=build/srh_pipe_eco
+  -D pipe_signoff=build/signoff/srh_pipe_eco)
+
+# Pipe and the updated kit
+step pipe_layout make pipe-gds pipe-views kit
+wait
+
+# Pipe sign-off, top layout and pipe ECO
+step pipe_signoff bash -c "$(declare -f after verdict); out=$out; after pipe_layout && verdict srh_pipe"
+step top_layout bash -c "$(declare -f after); out=$out; after pipe_layout && make top-gds"
+step eco_pipe bash -c "$(declare -f after); out=$out; after pipe_layout &&
+  make eco-pipe-gds eco-pipe-views eco-pipe-checks"
+wait
+
+# Top sign-off, own checks of the frozen levels, top ECO and pipe ECO sign-off
+step top_signoff bash -c "$(declare -f after verdict); out=$out; after top_layout && verdict srh_slice"
+step checks bash -c "$(declare -f after); out=$out; after top_layout &&
+  make checks && make kit-selftest kit-banned kit-margins eco-selftest"
+step eco_top bash -c "$(declare -f after); out=$out; after top_layout eco_pipe &&
+  make eco-top-gds eco-top-checks ECO_THREADS=6"
+step eco_pipe_signoff bash -c "$(declare -f after verdict); out=$out; after eco_pipe &&
+  verdict srh_pipe_eco ${eco_paths[*]}"
+wait
+
+# Top ECO sign-off, own checks of the ECO'd levels and the hand-off views
+step eco_top_signoff bash -c "$(declare -f after verdict); out=$out; after eco_top eco_pipe_signoff &&
+  verdict srh_slice_eco ${eco_top_paths[*]}"
+step eco_checks bash -c "$(declare -f after); out=$out; after eco_top && make eco-checks"
+step handoff bash -c "$(declare -f after); out=$out; after eco_top && make handoff handoff-compare"
+wait
+
+# Summary
 echo
-for name in srh_pipe srh_slice; do
-  echo "$name: $(tail -1 build/signoff/$name.log 2>/dev/null || echo 'no verdict')"
+failed=()
+for name in "${order[@]}"; do
+  after "$name" || failed+=("$name")
+done
+for name in srh_pipe srh_slice srh_pipe_eco srh_slice_eco; do
+  echo "$name: $(tail -1 "$out/$name.log" 2>/dev/null || echo 'no verdict')"
 done
 if [ ${#failed[@]} -eq 0 ]; then
   echo "signed off: every level SIGNOFF PASS and every own check passed"

@@ -207,3 +207,68 @@ eco-test-macros_pipe: $(ECO_PIPE)/6_final.odb
 
 eco-test-macros_top: $(ECO_TOP)/6_final.odb
 	$(call eco_fails,macros_top,python3 scripts/eco_macros.py $(ECO_TOP_START)/6_final.odb $< --fault,$(ECO_MACROS_VERDICT))
+
+# The project's own checks on the ECO'd levels, under the updated kit: the
+# flat ones read its libraries and wires extracted with its rules (the pipe's
+# from its views, the top's here). bus_m4 is left out, because it scales M4
+# once more on top of the updated rules.
+ECO_CHECKS = build/eco_checks
+ECO_CHECK_STEPS = slvt_share floorplan_pipe floorplan_top clock_slew flat_timing clock_tree \
+	scan_flush_pipe scan_flush_slice reset_x_gate
+
+.PHONY: eco-checks
+eco-checks: eco-top eco-pipe-views
+	FLAT_LIBERTY=$(abspath $(ECO_KIT))/lib/NLDM $(ECO_MAKE) checks CHECKS=$(ECO_CHECKS) \
+		CHECK_STEPS='$(ECO_CHECK_STEPS)' CHECK_RULES=$(abspath $(ECO_KIT))/rcx_patterns.rules \
+		CHECK_PIPE_DB=$(ECO_PIPE)/6_final.odb CHECK_PIPE_NETLIST=$(ECO_PIPE)/6_final.v \
+		CHECK_PIPE_SPEF='$(ECO_PIPE)/views/srh_pipe_{corner}.spef' \
+		CHECK_TOP_DB=$(ECO_TOP)/6_final.odb CHECK_TOP_NETLIST=$(ECO_TOP)/6_final.v
+
+# Hand-off views of both ECO'd levels: GDS, abstract, timing models and
+# parasitics a corner, netlists, SDCs by mode and the ECO's change counts
+HANDOFF_DIR = build/handoff
+HANDOFF_SLICE = $(HANDOFF_DIR)/srh_slice
+HANDOFF_PIPE = $(HANDOFF_DIR)/srh_pipe
+HANDOFF_FILES = $(addprefix $(HANDOFF_SLICE)/srh_slice,.gds .lef .v .spef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc) \
+	$(addprefix $(HANDOFF_PIPE)/srh_pipe,.gds .lef .v _SS.lib _TT.lib _FF.lib .spef _func.sdc _shift.sdc) \
+	$(HANDOFF_DIR)/eco_changes.txt $(HANDOFF_DIR)/SHA256SUMS
+
+.PHONY: handoff handoff-steps
+handoff: eco-top-gds eco-pipe-gds eco-pipe-views
+	$(STAMP) $(HANDOFF_DIR).stamp $(addprefix --output ,$(HANDOFF_FILES)) \
+		--input $(ECO_TOP)/6_final.odb --input $(ECO_TOP)/6_final.v --input $(ECO_TOP)/6_final.gds \
+		--input $(ECO_PIPE)/6_final.odb --input $(ECO_PIPE)/6_final.gds $(addprefix --input ,$(ECO_PIPE_VIEWS)) \
+		--input $(ECO_TOP_START)/6_final.odb --input $(ECO_PIPE_START)/6_final.odb \
+		$(addprefix --input ,$(ECO_KIT_FILES) $(ECO_TOP_SDC) $(ECO_TOP_FLOW)) \
+		--input flow/eco/kit.tcl --input flow/eco/handoff.tcl --input scripts/eco_changes.py \
+		--value '$(FLOW_HOME)' -- $(ECO_MAKE) handoff-steps
+
+handoff-steps:
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SLICE) $(HANDOFF_PIPE) $(HANDOFF_DIR)/logs
+	for view in lef extract SS TT FF; do \
+		ECO_VIEW=$$view ECO_HANDOFF=$(HANDOFF_SLICE) $(ECO_TOP_ENV) \
+			$(ECO_OPENROAD) -log $(HANDOFF_DIR)/logs/slice_$$view.log flow/eco/handoff.tcl || exit 1; \
+	done
+	cat $(ECO_TOP)/6_final.v $(ECO_PIPE)/6_final.v > $(HANDOFF_SLICE)/srh_slice.v
+	cp $(ECO_TOP)/6_final.gds $(HANDOFF_SLICE)/srh_slice.gds
+	cp constraints/srh_slice_func.sdc $(HANDOFF_SLICE)/srh_slice_func.sdc
+	cp constraints/srh_slice_shift.sdc $(HANDOFF_SLICE)/srh_slice_shift.sdc
+	cp $(ECO_PIPE)/6_final.gds $(HANDOFF_PIPE)/srh_pipe.gds
+	cp $(ECO_PIPE)/views/srh_pipe.lef $(ECO_PIPE)/views/srh_pipe.v $(ECO_PIPE)/views/srh_pipe_func.sdc \
+		$(ECO_PIPE)/views/srh_pipe_shift.sdc $(addprefix $(ECO_PIPE)/views/srh_pipe_,SS.lib TT.lib FF.lib) \
+		$(HANDOFF_PIPE)/
+	cp $(ECO_PIPE)/views/srh_pipe.spef $(HANDOFF_PIPE)/srh_pipe.spef
+	{ echo "srh_pipe"; python3 scripts/eco_changes.py $(ECO_PIPE_START)/6_final.odb $(ECO_PIPE)/6_final.odb; \
+	  echo; echo "srh_slice"; python3 scripts/eco_changes.py $(ECO_TOP_START)/6_final.odb $(ECO_TOP)/6_final.odb; \
+	} > $(HANDOFF_DIR)/eco_changes.txt
+	cat $(HANDOFF_DIR)/eco_changes.txt
+	cd $(HANDOFF_DIR) && sha256sum srh_slice/* srh_pipe/* eco_changes.txt > SHA256SUMS
+
+# The slice's timing models against flat timing on every port, at SS and FF,
+# with the updated kit's libraries and the ECO's extracted wires
+.PHONY: handoff-compare
+handoff-compare: handoff
+	python3 scripts/model_compare.py --top-netlist $(ECO_TOP)/6_final.v --pipe-netlist $(ECO_PIPE)/6_final.v \
+		--pipe-spef $(HANDOFF_PIPE)/srh_pipe.spef --top-spef $(HANDOFF_SLICE)/srh_slice.spef \
+		--slice-lib '$(HANDOFF_SLICE)/srh_slice_{corner}.lib' --liberty-dir $(ECO_KIT)/lib/NLDM \
+		--out $(HANDOFF_DIR)/model_compare

@@ -53,7 +53,21 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $eco_buffer_percent \
   -skip_buffer_removal
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+
+# Pipe inputs get hold repair without the margin. A hold cell on an input net
+# delays every branch of it, and the pipe's timing model then charges that
+# delay to the top's setup at the pin: on hdr_valid one HB4xp67 cost the top
+# 110 ps at SS. The top's own repair and sign-off still check these paths
+# through the model's hold arcs, and flat timing checks them whole. The
+# exception stays for the rest of this session, so its last report leaves
+# input paths out.
+if {$level eq "pipe"} {
+  repair_timing -hold -hold_margin 0 -max_buffer_percent $eco_buffer_percent
+  set_false_path -hold -from [all_inputs]
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+}
 place_changed $before
 check_placement -verbose
 

@@ -39,6 +39,14 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 unset_dont_use $hold_cells
+
+# Paths from the inputs get no margin. A hold cell on an input net delays
+# every branch of it, and the timing model charges that to the top's setup at
+# the pin (an HB4xp67 on hdr_valid, 110 ps at SS). The top's repair checks
+# these paths through the model's hold arcs. The exception stays for the rest
+# of this session, whose last report therefore leaves input paths out.
+repair_timing -hold -hold_margin 0 -max_buffer_percent $eco_buffer_percent
+set_false_path -hold -from [all_inputs]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 set locked {}
 foreach inst [$block getInsts] {

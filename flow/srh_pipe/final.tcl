@@ -4,7 +4,7 @@ source flow/srh_pipe/settings.tcl
 source flow/common/asap7_init.tcl
 source flow/srh_pipe/report.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_2_eco.odb
 setup_block
 
 # Fill, with the taps kept

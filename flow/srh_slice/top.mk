@@ -77,7 +77,7 @@ top-place: top-floorplan
 	$(STAMP) $(TOP)/3_place.stamp --output $(TOP)/3_place.odb \
 		--output $(TOP)/reports/3_place_buses.txt --output doc/images/srh_slice_place.png \
 		--output doc/images/srh_slice_bus.png \
-		--input $(TOP)/2_floorplan.odb $(addprefix --input ,$(TOP_SDC) $(TOP_COMMON)) \
+		--input $(TOP)/2_floorplan.odb --input $(TOP)/views $(addprefix --input ,$(TOP_SDC) $(TOP_COMMON)) \
 		--input flow/srh_slice/place.tcl --input flow/srh_slice/scan_stitch.tcl \
 		--input flow/srh_slice/scan_repeaters.tcl --input flow/srh_slice/bus_repeaters.tcl \
 		--input flow/srh_slice/bus_image.tcl \

@@ -4,18 +4,18 @@ srh_pipe,bench_hdr_per_kcycle,1000
 srh_pipe,bench_latency_cycles,9
 srh_pipe,bench_workload_end_ns,7343
 srh_pipe,bench_workload_start_ns,5343
-srh_pipe,cell_area_um2,4389.21
+srh_pipe,cell_area_um2,4408.9
 srh_pipe,core_area_um2,11087.8
 srh_pipe,die_area_um2,11178.3
 srh_pipe,excepted_endpoints,0
 srh_pipe,exceptions,4
-srh_pipe,hold_slack_ns,-0.002934
+srh_pipe,hold_slack_ns,0.000311
 srh_pipe,period_ns,1
-srh_pipe,power_mw,21.3988
-srh_pipe,setup_slack_ns,0.039554
+srh_pipe,power_mw,21.4042
+srh_pipe,setup_slack_ns,0.03956
 srh_pipe,synth_cells,19940
 srh_pipe,timed_endpoints,33278
-srh_pipe,wire_length_um,195123
+srh_pipe,wire_length_um,195222
 srh_pipe_eco,bench_encap_per_kcycle,1000
 srh_pipe_eco,bench_hdr_per_kcycle,1000
 srh_pipe_eco,bench_latency_cycles,9

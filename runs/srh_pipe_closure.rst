@@ -176,3 +176,52 @@ tenths of a ps on the arcs and 23 um² of area) and with them every stage
 of the top, which had already been rebuilt on the present models. The
 hold miss stays a pending row of the pipe; the kit-update ECO of the pipe
 repairs hold on the routed database under the new wires.
+
+Hold ECO in the pipe's chain
+----------------------------
+
+The hold ECO is now a stage of the pipe's chain (``make pipe-eco``
+before ``make pipe-final``), and the top is rebuilt on the new views.
+Repairing every endpoint under the 10 ps margin puts one HB4xp67 on
+``hdr_valid`` ahead of its port buffer, for a path to ``u_ctrl.valid[0]``
+a few ps under the margin. The scratch trial above did that, and so did
+the pipe's kit-update ECO, which shares the approach. That cell sits on
+the net that also feeds the input clock gate's enable, and the pipe's
+timing model charges it to the top's setup at the pin: in the kit-update
+ECO's views the model's setup arc on ``hdr_valid`` went from 59.6 ps to
+186.9 ps at SS, and the top's ECO could not get that pin above -2.2 ps.
+The stage now repairs
+hold to zero slack everywhere first and then to the 10 ps margin on every
+path that does not start at an input. Input hold stays checked at the top,
+through the model's hold arcs, and in flat timing.
+
+A first version of the split removed its own exception with
+``unset_path_exceptions -hold -from [all_inputs]``, which also dropped the
+SDC's own hold exceptions from the inputs; the second pass then saw 7,842
+endpoints failing by up to -8,975 ps and was stopped. The order above
+needs no removal.
+
+================================== ============== ==============
+Figure (extracted, flow's SDC)     Before the ECO After the ECO
+================================== ============== ==============
+Setup at SS                        +38.8 ps       +39.2 ps
+Hold at FF                         -2.9 ps        +0.5 ps (input path), 10 ps elsewhere
+Hold at TT                         not reported   +10.0 ps
+Cells added, nets routed again                    193, 975
+Detailed route markers                            0
+Utilization                        52.7%          52.8%
+================================== ============== ==============
+
+The router converged without a retry (1,537, 188, 139, 10 and 0
+violations, 20 minutes at 14 threads). The whole sign-off of the new pipe
+read setup +39.6 ps and hold +0.3 ps, the latter on the ``hdr_valid``
+path, and failed only on the pending row of the old hold miss, under which
+nothing failed any more. With the row removed, the second whole run
+(recorded) gives::
+
+    SIGNOFF PASS srh_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its mutation check passes with two survivors, both in ``srh_encap.sv``:
+bit 1 of ``e6_entries`` stuck at 1 outside ``building``, and the list
+load enabled by ``lst_valid`` alone. They are listed under Open in the
+README until a test catches them or they are shown to be equivalent.

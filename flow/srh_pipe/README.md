@@ -17,6 +17,7 @@ scripts, run in OpenROAD with 8 threads:
 | `make pipe-place` | `place_global.tcl` (sources `scan_stitch.tcl`), `place.tcl` (sources `port_buffers.tcl`) | `3_1_place_gp.odb`, `3_place.odb` |
 | `make pipe-cts` | `cts.tcl` (sources `sram_clock.tcl`, `scan_reorder.tcl`), `cts_repair.tcl` | `4_1_cts.odb`, `4_cts.odb` |
 | `make pipe-route` | `grt.tcl`, `route.tcl` | `5_1_grt.odb`, `5_route.odb` |
+| `make pipe-eco` | `eco_hold.tcl`, extraction and repair in two sessions | `5_2_eco.odb` |
 | `make pipe-final` | `final.tcl` | `6_final.odb`, `6_final.def`, `6_final.v` |
 | `make pipe-gds` | `gds.py` (KLayout) | `6_final.gds` |
 | `make pipe-views` | `views.tcl`, one session a view | `views/` |
@@ -45,19 +46,21 @@ pipe has no synchronizer.
 | Class | Synthesis | Placed | Final |
 | --- | --- | --- | --- |
 | Logic | 5,962 (582 um2) | 5,962 (582 um2) | 5,962 (582 um2) |
-| Inverters | 5,073 (222 um2) | 5,073 (222 um2) | 5,100 (227 um2) |
-| Buffers | 1,064 (78 um2) | 604 (64 um2) | 5,399 (631 um2) |
+| Inverters | 5,073 (222 um2) | 5,073 (222 um2) | 5,102 (228 um2) |
+| Buffers | 1,064 (78 um2) | 604 (64 um2) | 2,990 (346 um2) |
+| Hold cells (HB1xp67 to HB4xp67) | | | 3,878 (396 um2) |
 | Flops | 7,827 DFFHQNx1 (2,282 um2) | 7,827 SDFHx1 (2,853 um2) | 7,827 SDFHx1 (2,853 um2) |
 | Clock gates | 13 ICGx1 | 13 ICGx1 | 13 ICGx4 (4 um2) |
 | Ties | 1 | 1 | 1 |
-| Standard cells | 19,940 (3,168 um2) | 19,480 (3,724 um2) | 24,302 (4,298 um2) |
-| Taps and end caps | | 1,508 (44 um2) | 1,508 (44 um2) |
+| Taps and end caps | | 1,508 (44 um2) | 1,557 (45 um2) |
 | SRAMs | 2 (1,404 um2) | 2 (1,404 um2) | 2 (1,404 um2) |
+| Placed cells | | | 27,332 (5,859 um2) |
 
-Most inverters stand behind the flops' QN outputs. The final buffers are
-4,422 hold cells (HB4xp67, 451 um2), 265 on the scan enable, 73 at ports,
-and the clock tree's. The final cells are 35% LVT, 64% RVT and 1.4% SLVT.
-Fill (170,990 cells) is not counted.
+Most inverters stand behind the flops' QN outputs. The final buffers
+include the port buffers on every port, the scan enable's tree and the
+clock tree. The final column comes from `scripts/cell_classes.py` on
+`6_final.odb` of the flow of commit 4590944; fill and decap (174,691
+cells) are not counted.
 
 ## Outline
 
@@ -71,7 +74,7 @@ cells.
 | --- | --- | --- | --- | --- | --- |
 | 84.672 x 129.6 um (first) | 1:1.53 | 10,973 um2 | 10,882 um2 | 5,745 um2 | 52.8% |
 | 82.944 x 132.84 um | 1:1.602 | 11,018 um2 | 10,929 um2 | 5,840 um2 | 53.4% |
-| 83.808 x 133.38 um (now) | 1:1.591 | 11,178 um2 | 11,088 um2 | 5,839 um2 | 52.7% |
+| 83.808 x 133.38 um (now) | 1:1.591 | 11,178 um2 | 11,088 um2 | 5,859 um2 | 52.8% |
 
 The width steps by 0.864 um, which is a whole number of sites (0.054 um)
 and of M1, M3 and M5 tracks (0.036, 0.036 and 0.048 um). The height steps
@@ -186,16 +189,12 @@ so the 5% derate is not in it:
 
 | Corner | Wires | Flops min / mean / max | Flop skew | SRAMs | Late max |
 | --- | --- | --- | --- | --- | --- |
-| SS | placement, after the tree | 237 / 249 / 267 ps | 29.7 ps | 245, 248 ps | 286 ps |
-| FF | placement, after the tree | 145 / 154 / 166 ps | 20.7 ps | 153, 156 ps | 179 ps |
-| SS | global route, after repair | 244 / 259 / 278 ps | 33.6 ps | 254, 259 ps | 298 ps |
-| SS | extracted, final | 230 / 244 / 266 ps | 36.3 ps | 239, 242 ps | 286 ps |
-| TT | extracted, final | 173 / 185 / 203 ps | 30.0 ps | 181, 184 ps | 220 ps |
-| FF | extracted, final | 141 / 153 / 172 ps | 30.7 ps | 150, 153 ps | 187 ps |
+| SS | extracted, final | 222 / 238 / 263 ps | 41.1 ps | 240, 243 ps | 283 ps |
+| FF | extracted, final | 136 / 148 / 166 ps | 29.4 ps | 151, 154 ps | 178 ps |
 
-The mean insertion meets the 270 ps budget at SS, but the skew grew from
-29.7 ps at the tree to 36.3 ps once routed and extracted, 6 ps over the
-30 ps budget.
+The mean insertion meets the 270 ps budget at SS. The flop skew, 41.1 ps
+at SS once routed and extracted, is over the 30 ps share of the first
+plan; the plan's split now gives the pipe 45 ps from measured figures.
 
 ## Repair and routing
 
@@ -213,6 +212,21 @@ slower and one long net's slew 0.334 ns at FF, over the 0.32 ns limit,
 where the global-route estimate had them met. M1 holds the cells' pins and
 is reached by the detailed router for access only. Fill covers every row
 between the taps.
+
+Hold at global route reads better than extracted: the 10 ps margin came
+out at -2.9 ps at FF on one SRAM write-data input. `eco_hold.tcl` then
+repairs hold on the routed database against extracted wires. Extraction
+runs in a session of its own, because the repair session must keep the
+router's wires as they were written. Hold is repaired first to zero slack
+everywhere, then to the 10 ps margin on every path that does not start at
+an input. A hold cell on an input net delays every branch of the net, and
+the timing model then charges it to the top's setup at the pin (an
+HB4xp67 on `hdr_valid` cost the top 110 ps at SS in a trial). The top
+checks input hold through the model's hold arcs, and flat timing checks it
+whole. Only the new cells may move, each keeps a site clear on both sides,
+and the nets of the new cells and of their neighbours in the row are
+routed again, because a new cell that abuts a pin can leave it without an
+access point (DRT-1231).
 
 ## GDS and views
 
@@ -240,50 +254,39 @@ The platform has one set of RC rules, so the three SPEF files are alike.
 
 Timing is with 5% derates, 10% on the SRAMs, 30 ps of setup and 10 ps of
 hold uncertainty, against the flow's SDC. Before the tree the clocks are
-ideal; hold is given at the worse of SS and FF. Routing use and overflow
-are the global router's.
+ideal. Routing use and overflow are the global router's. The figures come
+from `build/srh_pipe/reports` of the flow of commit 4590944 (the stages
+up to detailed route ran unchanged from commit f833cab).
 
-| Stage | Wires | Utilization | Setup WNS (SS) | Setup TNS | Hold WNS | Routing use | Overflow |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Floorplan | none | 48.1% | +147.1 ps | 0 | | | |
-| Global placement, chains stitched | placement | 47.5% | +70.2 ps | 0 | | 17.6% | 0 |
-| Detailed placement, port buffers | placement | 47.5% | +23.1 ps | 0 | | 17.8% | 0 |
-| Clock tree, before repair | placement | 48.6% | 0.0 ps | 0 | -67.4 ps (SS) | | |
-| After repair | placement | 52.4% | +4.0 ps | 0 | +5.8 ps (FF) | | |
-| Global route, before repair | global route | 52.4% | -9.9 ps | -75.9 ps | -0.8 ps (FF) | 27.6% | 0 |
-| Global route, after repair | global route | 52.8% | +30.8 ps | 0 | +10.0 ps (FF) | 28.3% (M3 51%) | 0 |
-| Detailed route and fill | extracted | 52.8% | +32.9 ps | 0 | +4.7 ps (FF) | | |
+| Stage | Wires | Utilization | Setup WNS (SS) | Hold WNS (FF) | Routing use | Overflow |
+| --- | --- | --- | --- | --- | --- | --- |
+| Floorplan | none | 47.2% | +147.1 ps | | | |
+| Global placement, chains stitched | placement | 48.2% | +51.8 ps | | 17.8% | 2 |
+| Detailed placement, port buffers | placement | 48.2% | +45.3 ps | | 18.0% | 0 |
+| Clock tree, before repair | placement | 49.2% | +22.3 ps | -43.6 ps | | |
+| After repair | placement | 52.2% | +20.2 ps | +8.1 ps | | |
+| Global route, before repair | global route | 52.2% | -2.3 ps | -0.2 ps | | |
+| Global route, after repair | global route | 52.7% | +35.2 ps | +10.0 ps | 27.9% (M3 50%) | 0 |
+| Detailed route | extracted | 52.7% | +38.8 ps | -2.9 ps | | |
+| Hold ECO, fill | extracted | 52.8% | +39.2 ps | +0.5 ps | | |
 
-Extracted, TT gives +154.5 ps of setup and +14.0 ps of hold, and FF
-+215.5 ps and +4.7 ps. The detailed router ended with no violation (7,578,
-1,059, 705, 31 and 0 after its iterations), and wires from M2 to M6 only.
-The hold margin of 10 ps at global route came out at 4.7 ps at FF once
-extracted.
+After the hold ECO the worst hold at FF, +0.5 ps, is the input path from
+`hdr_valid` to `u_ctrl.valid[0]`, which the ECO leaves at zero margin as
+above. The worst path that does not start at an input holds by about
+10 ps. Extracted, TT gives +142.2 ps of setup and +10.0 ps of hold, and FF
++194.1 ps of setup. The detailed router ended with no violation (6,997,
+775, 437, 6, 1, 1 and 0 after its iterations), and the hold ECO's route
+with none (1,537, 188, 139, 10 and 0). The ECO added 193 hold cells.
 
-The worst setup path at the end runs from `u_ctrl.return_valid` through
-five gates of the elastic chain's ready to `hdr_ready` (510 ps output
-budget), with +32.9 ps. Until global-route repair the worst path ran from
-`tw_valid` (550 ps input budget) through the decode of the table write and
-one buffer with about 110 loads to the enable of `u_encap.source`, 128
-flops spread over the whole width of the block. Its cause is in the RTL:
-the table write is decoded straight from the ports into a one-cycle
-enable, with no register between, and extraction read it 27 ps slower than
-the global route did (-21.8 ps in a trial run before the setup margin).
-Registering `tw_` in the pipe would take it off the port budget. The worst
-path between registers has +223.7 ps.
-
-Run time on 8 threads, from a clean build: floorplan 46 s, placement 3 min,
-clock tree and repair 5.5 min, global route and repair 8 min, detailed
-route 38 min, fill and final 1 min, GDS 8 s, views 4.7 min.
+The worst setup path at SS runs from `lst_list[75]` (550 ps input
+budget) into `u_encap.containers`.
 
 ![Placed pipe](../../doc/images/srh_pipe_place.png)
 ![Routed pipe](../../doc/images/srh_pipe_route.png)
 
 ## Open items
 
-- The chains are not stitched: SI and SE are tied low, and scan_en reaches
-  only the clock gates.
-- Only the slow corner is loaded. Hold, the fast corner and the clock tree
-  come with the next stage.
-- The shift mode is not timed in the flow, because OpenSTA passes no edge
-  through a clock gate whose SE is held at 1.
+- Hold cells are 14% of the placed cells: 3,878 HB4xp67, of which 2,332
+  pad register-to-register paths, 1,106 pad input bits against their
+  minimum budgets (806 on `hdr_`, 291 on `lst_`) and 440 pad shift paths
+  (`scripts/hold_cells.py` on the final database).

@@ -21,18 +21,18 @@ srh_pipe_eco,bench_hdr_per_kcycle,1000
 srh_pipe_eco,bench_latency_cycles,9
 srh_pipe_eco,bench_workload_end_ns,7343
 srh_pipe_eco,bench_workload_start_ns,5343
-srh_pipe_eco,cell_area_um2,4408.5
+srh_pipe_eco,cell_area_um2,4409.72
 srh_pipe_eco,core_area_um2,11087.8
 srh_pipe_eco,die_area_um2,11178.3
 srh_pipe_eco,excepted_endpoints,0
 srh_pipe_eco,exceptions,4
-srh_pipe_eco,hold_slack_ns,0.009481
+srh_pipe_eco,hold_slack_ns,0.003996
 srh_pipe_eco,period_ns,1
-srh_pipe_eco,power_mw,21.5373
-srh_pipe_eco,setup_slack_ns,0.028394
+srh_pipe_eco,power_mw,21.5347
+srh_pipe_eco,setup_slack_ns,0.028138
 srh_pipe_eco,synth_cells,19940
 srh_pipe_eco,timed_endpoints,33278
-srh_pipe_eco,wire_length_um,195309
+srh_pipe_eco,wire_length_um,195217
 srh_slice,bench_encap_per_kcycle,1000
 srh_slice,bench_hdr_per_kcycle,1000
 srh_slice,bench_latency_cycles,9

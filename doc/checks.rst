@@ -401,39 +401,48 @@ Test                       Bad input                                            
 Results
 -------
 
-The figures below come from ``make checks`` on the pipe of 83.808 x
-133.38 um (layout of the flow of commit f833cab) and the slice rebuilt on
-it (flow of commit 4e71c42), with the top's SPEF extracted by
-``scripts/extract_spef.tcl``. The log is ``build/checks/logs/``, and the
-run is described in "srh_slice: rebuilt on the 1:1.6 pipe", section
-"Rebuilt slice on the 83.808 x 133.38 um pipe".
+The figures below come from ``make checks`` on the frozen levels (the pipe
+with its hold ECO and the slice rebuilt on it, flow of commit 4590944) and
+from ``make eco-checks`` on the levels of the kit-update ECO (flow of
+commit aa1282f). The runs are described in "srh_slice: rebuilt on the 1:1.6
+pipe", last section, and "srh_slice: kit-update ECO".
 
-================================= ===================================================== ========
-Check                             Figures                                               Result
-================================= ===================================================== ========
-Flat timing, SS                   setup +52.3 ps, hold +27.5 ps (func); setup +468.9    PASS
-                                  ps, hold +27.5 ps (shift)
-Flat timing, FF                   hold -3.1 ps on 4 endpoints in both modes, the        FAIL
-                                  pipe's ``write_data[21]`` into its SRAM in each
-                                  pipe; setup +246.9 ps (func)
-Clock tree, ``core_clk``          insertion 522.9 ps at SS, skew 54.9 ps at SS          PASS
-                                  (53.7 ps at FF)
-Clock tree, ``ring_clk``          insertion 119.2 ps at SS, skew 13.0 ps                PASS
-Clock slew                        No SDC sets ``set_max_transition -clock_path``        N/A
-SLVT share                        pipe 1.32%, top 5.24%, slice 2.00%                    PASS
-Pipe utilization and outline      52.66%; 83.808 x 133.38 um, 1:1.591, 11,178.3 um²     PASS
-Top outline and pipe places       432.0 x 176.58 um, 2.446:1, channels 4.32 um, pipe    PASS
-                                  origins on the grid
-List return, M4 x 1.12            setup +210.1 ps into pipe 3 (+276.1, +356.0 and       PASS
-                                  +439.0 ps into pipes 2, 1 and 0)
-Requests, M4 x 1.12               setup +471.9 ps, hold +56.3 ps                        PASS
-Scan flush, pipe                  8 chains, 7,827 flops                                 PASS
-Scan flush, slice                 35 chains, 32,859 flops                               PASS
-Reset check, ``--stitched``       final netlists of both levels                         PASS
-================================= ===================================================== ========
+===================================== =============================================== ============================================== ========
+Check                                 Frozen levels, installed kit                    ECO'd levels, updated kit                      Result
+===================================== =============================================== ============================================== ========
+Flat timing, SS                       setup +10.8 ps, hold +30.8 ps                   setup +33.1 ps, hold +32.6 ps                  PASS
+Flat timing, FF                       hold -13.8 ps on 6 request endpoints from       setup +220.2 ps, hold +7.3 ps                  FAIL,
+                                      pipe 1, both modes                                                                             PASS
+List return (flat, by name)           setup +200.5 ps, hold +37.5 ps                  setup +177.4 ps, hold +40.5 ps                 PASS
+Requests (flat, by name)              setup +494.5 ps, hold -13.8 ps                  setup +474.4 ps, hold +7.3 ps                  FAIL,
+                                                                                                                                     PASS
+Segment select (flat, by name)        setup +241.6 ps, hold +11.2 ps                  setup +221.5 ps, hold +11.4 ps                 PASS
+Clock tree, ``core_clk``              insertion 516.1 ps, skew 68.7 ps at SS          insertion 530.5 ps, skew 69.7 ps at SS         PASS
+Clock tree, ``ring_clk``              insertion 108.1 ps, skew 16.2 ps                insertion 110.6 ps, skew 16.5 ps               PASS
+Clock slew                            no SDC sets ``set_max_transition                the same                                       N/A
+                                      -clock_path``
+SLVT share                            at most 25% at every level                      the same                                       PASS
+Pipe utilization and outline          52.8%; 83.808 x 133.38 um, 1:1.591              the same                                       PASS
+Top outline and pipe places           432.0 x 176.58 um, 2.446:1, channels 4.32 um    the same                                       PASS
+List return, M4 x 1.12                setup +203.6 ps into pipe 3, requests +490.5    not run (the updated rules already             PASS
+                                      ps, hold +52.6 ps                               raise M4)
+Scan flush, pipe and slice            8 chains, 7,827 flops; 35 chains, 32,859 flops  the same chains                                PASS
+Reset check, ``--stitched``           final netlists of both levels                   ECO'd netlists                                 PASS
+===================================== =============================================== ============================================== ========
 
-The flat clock figures on the previous slice were 585.2 ps of insertion
-and 105.8 ps of skew, with 775 flat hold misses at FF through the top. The
-trunk now joins one driver to one load in each span and the delay chains
-are set again on global-route wires, and only the pipe's own hold miss
-remains, the same endpoint that the pipe's sign-off reports.
+The frozen slice's request hold miss is the pipe's timing model at work:
+it derives the early clock-to-output of ``req_policy`` as 0.95 of the
+late one, about 60 ps later than the flat early path, so the top's repair
+and sign-off saw these paths met. The ECO's repair added hold cells on
+them through the same model, and flat timing reads them at +7.3 ps.
+
+Builder mutants
+---------------
+
+The pipe's mutation check leaves two faults of ``srh_encap`` alive. No
+input that the interface allows makes either visible at the ports, so no
+test can catch them. ``make checks-formal`` proves both equivalent with
+SymbiYosys under the interface's rules for the list return, and shows
+two variants failing: a neighbouring fault that drops a segment, and
+returns allowed one cycle early. The argument and the results are in
+``tests/formal/README.rst``.

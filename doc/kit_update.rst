@@ -90,8 +90,8 @@ copy's rules in place of the platform's.
 ``make kit-banned`` lists every instance of a barred cell in the final
 netlists of both levels with ``scripts/check_banned.py``, which also reads
 odb databases through OpenROAD. It fails on any barred instance and on an
-input that it cannot read. On the present netlists it finds none among
-24,323 pipe instances and 16,162 top instances.
+input that it cannot read. On the frozen levels' final netlists it finds
+none among 25,775 pipe instances and 21,469 top instances.
 
 ``make kit-selftest`` shows each script failing once: ``check_banned.py`` on
 a three-cell netlist with one SLVT flop and on an empty netlist,
@@ -110,26 +110,38 @@ SS and FF in functional mode, and the updated kit's sessions read the
 copy's Liberty. The script stops unless the updated rules raise each
 level's wire capacitance by between 0.2% and 12%.
 
-On the routed pipe and top before the ECO, the pipe's wire capacitance rose
-from 32.61 pF to 36.49 pF (11.9%) and the top's from 91.72 pF to
-101.15 pF (10.3%). Slack in ps, setup at SS and hold at FF:
+On the routed pipe and top of the frozen levels (the pipe with its hold
+ECO and the slice rebuilt on it), the pipe's wire capacitance rose from
+32.32 pF to 36.18 pF (12.0%) and the top's from 93.27 pF to 103.00 pF
+(10.4%). Slack in ps, setup at SS and hold at FF (``make kit-margins``):
 
 ======================================== ====== ========= ======= ======
 Paths                                    Check  Installed Updated Change
 ======================================== ====== ========= ======= ======
-List return into the pipes               setup  -172.5    -250.8  -78.3
-Requests to the arbiter                  setup  417.6     381.7   -35.9
-Segment select (E3 registers)            setup  242.2     229.7   -12.5
-Segment unit, other registers            setup  216.3     192.7   -23.6
-Other paths (table-write bus)            setup  -76.5     -142.8  -66.3
-List return into the pipes               hold   81.5      85.6    +4.1
-Requests to the arbiter                  hold   2.5       2.3     -0.2
-Segment select (E3 registers)            hold   10.2      10.4    +0.2
-Other paths (parser inputs)              hold   -0.5      1.2     +1.7
+List return into the pipes               setup  +200.5    +177.9  -22.6
+Requests to the arbiter                  setup  +494.5    +476.0  -18.5
+Segment select (E3 registers)            setup  +241.6    +221.4  -20.2
+Segment unit, other registers            setup  +230.9    +202.5  -28.4
+Other paths (policy SRAM address)        setup  +10.8     -37.0   -47.8
+List return into the pipes               hold   +37.5     +40.1   +2.6
+Requests to the arbiter                  hold   -13.8     -19.3   -5.5
+Segment select (E3 registers)            hold   +11.2     +11.5   +0.3
+Other paths                              hold   +9.0      +9.6    +0.6
 ======================================== ====== ========= ======= ======
 
-The core clock's late insertion at SS went from 559.1 ps to 578.2 ps,
-inside the 595 ps cap, and its skew from 64.7 ps to 65.6 ps. The heavier
-wires cost most on the long north-band buses, so the ECO's timing repair
-starts with the list return and the table-write bus into pipe 3. Note that
-both buses already miss setup with the installed kit on these databases.
+The core clock's late insertion at SS went from 516.1 ps to 532.0 ps,
+inside the 595 ps cap, and its skew from 68.7 ps to 71.1 ps. The policy
+SRAM's address path and the requests from pipe 1 miss before the ECO, and
+the ECO's repair starts there.
+
+The ECO
+-------
+
+Both levels were moved to the updated kit by the scripted ECO of
+``flow/eco`` ("srh_pipe: kit-update ECO" and "srh_slice: kit-update ECO"
+in ``runs/``). The pipe changed 8 of 27,332 cells (0.03%) and the slice
+52 of 25,430 (0.20%), with no barred cell left, and outlines, pins, pin
+order and SRAM places unchanged. Flat, with the updated kit's Liberty and
+extraction, the ECO'd slice meets setup (+33.1 ps at SS) and hold
+(+7.3 ps at FF) in both modes, with 530.5 ps of insertion and 69.7 ps of
+skew.

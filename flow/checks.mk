@@ -183,3 +183,17 @@ checks-test-flat_timing: $(if $(findstring $(CHECKS)/top_spef,$(CHECK_TOP_SPEF))
 checks-test-clock_tree: $(if $(findstring $(CHECKS)/top_spef,$(CHECK_TOP_SPEF)),checks-top-spef)
 	$(call check_fails,clock_tree,python3 scripts/clock_tree.py $(CHECK_FLAT) --corners SS --fault \
 		--out $(CHECK_SELFTEST)/clock_tree,$(CHECK_CLOCK_FAULT))
+
+# Equivalence of the pipe's two surviving mutants under the interface's
+# rules, and two variants that must fail (tests/formal/README.rst), about
+# 20 minutes
+FORMAL = build/formal
+.PHONY: checks-formal
+checks-formal:
+	@mkdir -p $(FORMAL)
+	sby -f -j 3 --prefix $(FORMAL)/encap_mutants tests/formal/encap_mutants.sby list_load entries reach
+	-sby -f -j 2 --prefix $(FORMAL)/encap_mutants tests/formal/encap_mutants.sby visible early
+	@for task in visible early; do \
+		grep -q '^FAIL' $(FORMAL)/encap_mutants_$$task/status || { echo "checks-formal: FAIL, $$task did not fail"; exit 1; }; \
+	done
+	@echo "checks-formal: PASS, both mutants proven equivalent and both variants caught"

@@ -187,3 +187,48 @@ swapped both back. The project's own flat checks (flat timing, clock tree,
 scan flush) were not run on the ECO'd levels. We did not confirm that the
 installed-kit figures of the slice come from exactly the database that the
 ECO started from.
+
+On the pipe with its hold ECO
+-----------------------------
+
+The pipe's chain now ends with its own hold ECO, so the kit-update ECO
+starts from that database (``make eco-pipe-gds eco-pipe-views
+eco-pipe-checks``, 4 threads, flow of commit aa1282f). The first attempt
+at the top on the previous views showed why input paths need care. The
+ECO had put an HB4xp67 on ``hdr_valid`` ahead of its port buffer to bring
+a path to ``u_ctrl.valid[0]`` from +3.1 ps to the 10 ps margin at FF, and
+the pipe's model then gave ``hdr_valid`` a setup arc of 186.9 ps at SS in
+place of 59.6 ps. The top's ECO could only bring that pin to -2.2 ps. The
+repair now takes every path to zero slack first and then every path that
+does not start at an input to the 10 ps margin; the top's repair and flat
+timing check input hold. With that, the ECO added 7 hold cells and one
+buffer::
+
+    == eco changes
+    8 added, 0 removed, 0 resized, 0 moved: 8 of 27332 cells (0.03%)
+    8 changed cells, 20 with neighbours, 46 nets to route again (30 had wires)
+
+====== ====== ================ ==============
+Corner Check  Updated, before  Updated, after
+====== ====== ================ ==============
+SS     setup  28.7             28.4
+FF     hold   2.7              3.2 (``hdr_valid`` input path)
+====== ====== ================ ==============
+
+The hold figure after the ECO is the final report's, which includes the
+input paths; every other path holds by 10 ps. The model's setup arc on
+``hdr_valid`` stays at 61.5 ps at SS. The router took 75 minutes at 4
+threads: it stood at 12 violations (metal spacing on M1 to M3) through
+two iterations and cleared them in one stubborn-tile iteration of about
+45 minutes (121, 57, 52, 12, 12 and 0). No pin lacked an access point.
+
+``check_banned.py`` finds no barred cell among 25,783 instances,
+``eco_changes.py`` 8 of 27,332 cells changed (0.03%) and ``eco_macros.py``
+both SRAMs at their start's origin and orientation. The whole sign-off
+(recorded) reads::
+
+    SIGNOFF PASS srh_pipe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +28.1 ps, hold +4.0 ps, IR drop 0.258% and the [frozen] counts
+``cells_added`` 8, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` 0.

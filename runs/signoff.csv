@@ -38,16 +38,16 @@ srh_slice,bench_hdr_per_kcycle,1000
 srh_slice,bench_latency_cycles,9
 srh_slice,bench_workload_end_ns,7343
 srh_slice,bench_workload_start_ns,5343
-srh_slice,cell_area_um2,3031.5
+srh_slice,cell_area_um2,2981.48
 srh_slice,core_area_um2,73672.2
 srh_slice,die_area_um2,76282.6
 srh_slice,excepted_endpoints,371
 srh_slice,exceptions,33
-srh_slice,hold_slack_ns,0.012731
+srh_slice,hold_slack_ns,-0.002786
 srh_slice,max_delays_ns,1
 srh_slice,period_ns,1
-srh_slice,power_mw,130.074
-srh_slice,setup_slack_ns,0.043489
+srh_slice,power_mw,130.04
+srh_slice,setup_slack_ns,-0.018601
 srh_slice,synth_cells,6875
 srh_slice,timed_endpoints,24217
-srh_slice,wire_length_um,525416
+srh_slice,wire_length_um,520905

@@ -213,3 +213,64 @@ the pipes' at FF while balanced at SS, which puts hold on the list return
 into the pipes, and the SRAM clock buffers could not yet move past a
 leaf's delay chain. A balance target a few ps late at SS would keep FF
 closer; it was not tried.
+
+Rebuilt on the pipe with its hold ECO
+-------------------------------------
+
+With the hold ECO in the pipe's chain the pipe's views changed, so the top
+was built again from its floorplan (``make top-gds``, flow of commit
+4590944). The floorplan came out byte-identical, and placement had been
+skipped on that account although it reads the pipe's timing model; its
+stamp now hashes the views as the later stages' do.
+
+The run was uneventful until the sign-off. The tree's hold repair added
+3,253 hold cells (3,647 before), global-route repair ended at +1.1 ps of
+setup with ``RSZ-0064`` (hold not repaired within margin everywhere), and
+the router converged to no marker in 28 iterations. The top has 21,461
+cells of its own (6,832 port buffers) and 3,961 taps.
+
+The whole sign-off (recorded) fails three items and passes the rest:
+
+====================================== =================================================== ==========
+Item                                   Figure                                              Verdict
+====================================== =================================================== ==========
+Setup, func SS                         -18.6 ps, ``hdr0_valid`` to ``u_pipe0/hdr_valid``   FAIL
+Hold, func and shift FF                -2.8 ps, ``u_pipe1/req_policy[0]`` to the arbiter   FAIL
+Slew, func and shift SS                150.6 ps at ``u_pipe2/lst_list[401]`` (limit 150)   FAIL
+IR drop                                1.52%                                               PASS
+DRC, LVS, routing                      no violation                                        PASS
+====================================== =================================================== ==========
+
+The setup miss and the hold miss come from the same change. The hold ECO
+now leaves the pipe's input paths at zero margin, so the pipe's model asks
+the top for the whole hold of ``hdr_valid`` (a 146.5 ps hold arc at SS),
+and the top's repair met it with an HB4xp67 on the port net (114.6 ps at
+SS), which then costs the setup. The request paths from pipe 1 end at
+the arbiter's flops, which are the latest clock sinks of the slice (516.1
+ps at SS, flat, against a 467.8 ps mean in the pipes). Through the model
+they read -2.8 ps, flat -13.8 ps, because the model derives its early
+clock-to-output as 0.95 of the late one: 222 ps at FF for
+``req_policy[0]``, where the flat early path from the pipe's clock pin to
+its pin buffer takes about 160 ps. The slew miss is one bus input of
+pipe 2, 0.6 ps over the model's limit.
+
+``make checks`` on the rebuilt slice:
+
+===================================== ============================================== ========
+Check                                 Figure                                         Result
+===================================== ============================================== ========
+Flat timing, SS                       setup +10.8 ps (``u_ring.commit_valid`` into   PASS
+                                      the policy SRAM), hold +30.8 ps
+Flat timing, FF                       hold -13.8 ps on 6 request endpoints from      FAIL
+                                      pipe 1, both modes
+Flat clock tree, SS                   insertion 516.1 ps, skew 68.7 ps               PASS
+List return and requests, M4 x 1.12   list return +203.6 ps, requests +490.5 ps,     PASS
+                                      hold +52.6 ps
+Scan flush, reset, SLVT, floorplans   35 chains, 32,859 flops                        PASS
+===================================== ============================================== ========
+
+Both misses are listed in ``signoff/pending``. The kit-update ECO of the
+slice repairs all three sign-off items on its own database (see "srh_slice:
+kit-update ECO"). The frozen slice needs a rebuild in which the top's
+repair sees the pipe's early clock-to-output as flat timing does, and in
+which the ``hdr_`` inputs' hold and setup are balanced before the tree.

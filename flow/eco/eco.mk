@@ -272,3 +272,16 @@ handoff-compare: handoff
 		--pipe-spef $(HANDOFF_PIPE)/srh_pipe.spef --top-spef $(HANDOFF_SLICE)/srh_slice.spef \
 		--slice-lib '$(HANDOFF_SLICE)/srh_slice_{corner}.lib' --liberty-dir $(ECO_KIT)/lib/NLDM \
 		--out $(HANDOFF_DIR)/model_compare
+
+# Picture of the ECO'd slice for the README
+.PHONY: eco-top-image
+eco-top-image: eco-top-checks
+	$(STAMP) $(ECO_TOP)/image.stamp --output doc/images/srh_slice_eco.png \
+		--input $(ECO_TOP)/6_final.odb --input $(ECO_TOP)/reports/eco_changed_cells.txt \
+		--input flow/eco/image.tcl --value '$(FLOW_HOME)' -- $(ECO_MAKE) eco-top-image-steps
+
+eco-top-image-steps:
+	$(ECO_TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(ECO_THREADS) \
+		-log $(ECO_TOP)/logs/image.log flow/eco/image.tcl
+	convert $(ECO_TOP)/6_final_eco.png -colors 16 PNG8:doc/images/srh_slice_eco.png \
+		|| cp $(ECO_TOP)/6_final_eco.png doc/images/srh_slice_eco.png

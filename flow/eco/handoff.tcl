@@ -1,21 +1,21 @@
 # srh_slice hand-off views of the ECO'd database under the updated kit, one
 # kind or one corner a session (ECO_VIEW: lef, extract, or SS, TT, FF)
 
-set view $::env(ECO_VIEW)
+set handoff_view $::env(ECO_VIEW)
 set handoff $::env(ECO_HANDOFF)
 file mkdir $handoff
-set kit_corners [expr {$view in {SS TT FF} ? [list $view $view] : {SS SS}}]
+set kit_corners [expr {$handoff_view in {SS TT FF} ? [list $handoff_view $handoff_view] : {SS SS}}]
 source flow/eco/top_session.tcl
 read_db $build/6_final.odb
 
 # Abstract, with the M9 straps as supply pins
-if {$view eq "lef"} {
+if {$handoff_view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
   exit
 }
 
 # The top's wires, once: the updated rules have one model for every corner
-if {$view eq "extract"} {
+if {$handoff_view eq "extract"} {
   extract_parasitics -ext_model_file $kit_rules
   write_spef $handoff/$design.spef
   exit
@@ -34,7 +34,7 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-set model_sdc $handoff/${design}_model_$view.sdc
+set model_sdc $handoff/${design}_model_$handoff_view.sdc
 set file [open $model_sdc w]
 puts $file [join $kept \n]
 close $file
@@ -42,6 +42,6 @@ close $file
 # Timing model from the extracted wires; the pipes' own wires are inside their models
 read_spef $handoff/$design.spef
 read_sdc $model_sdc
-write_timing_model -library_name ${design}_$view -cell_name $design $handoff/${design}_$view.lib
+write_timing_model -library_name ${design}_$handoff_view -cell_name $design $handoff/${design}_$handoff_view.lib
 file delete $model_sdc
-puts "handoff: $handoff/${design}_$view.lib"
+puts "handoff: $handoff/${design}_$handoff_view.lib"

@@ -7,22 +7,22 @@ concrete cases. A second reading of the architecture against the
 requirements added cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it.
 The last column says whether that test or run has passed yet, on the
-frozen RTL (commit e3add07), the pipe's whole sign-off run on its
-83.808 x 133.38 um outline, and the whole sign-off run and own checks of
-the slice rebuilt on it ("srh_pipe: outline at 1:1.6, port buffers on every
-port" and "srh_slice: rebuilt on the 1:1.6 pipe" in ``runs/``, last
-sections). "Partly" means that part of the
-coverage has passed. DR-3's gate-level runs pass from three random starts
-and from all ones on the synthesized and final netlists of both levels.
-DR-4 passes at both levels (pipe 0.257%, top 0.72% VDD and 1.52% VSS).
-DR-5 passes: global routing cleared without overflow, and flat with M4 x
-1.12 the list return keeps +210.1 ps and the requests +471.9 ps. DR-6
-passes on the rebuilt slice: flat insertion 522.9 ps and skew 54.9 ps at
-SS, and 537.0 ps and 53.8 ps with the kit update's wires (on the slice
-before it, the routed trunk gave 105.8 ps of skew). DR-11 was measured:
-the rebuilt top has 21,751 cells of its own, 6,832 of them port buffers,
-2,176 bus repeaters and about 3,660 hold cells, against the 12,000
-planned.
+frozen RTL (commit e3add07), the whole sign-off runs of both levels and
+of both levels after the kit-update ECO, and the own checks of the
+frozen and the ECO'd slice ("srh_pipe: outline at 1:1.6, port buffers on
+every port", "srh_slice: rebuilt on the 1:1.6 pipe", "srh_pipe:
+kit-update ECO" and "srh_slice: kit-update ECO" in ``runs/``, last
+sections). "Partly" means that part of the coverage has passed. DR-3's
+gate-level runs pass from three random starts and from all ones on the
+synthesized and final netlists of both levels. DR-4 passes at both levels
+(pipe 0.258%, top 0.74% VDD and 1.52% VSS after the ECO). DR-5 passes: global routing
+cleared without overflow, flat with M4 x 1.12 the list return keeps
++203.6 ps and the requests +490.5 ps on the frozen slice, and under the
+updated kit the ECO'd slice keeps +177.4 ps and +474.4 ps. DR-6 passes:
+flat insertion 516.1 ps and skew 68.7 ps at SS on the frozen slice, and
+530.5 ps and 69.7 ps on the ECO'd slice under the updated kit. DR-11 was
+measured: the top has 21,461 cells of its own, 6,832 of them port
+buffers, against the 12,000 planned.
 
 Findings
 --------

@@ -2,73 +2,90 @@ Cremona-SRH integration notes
 =============================
 
 The slice is delivered as one hard macro, ``srh_slice``, 432.0 x 176.58 um,
-that the chip places six times. Its logical ports, their timing and every
-table format are in "Cremona-SRH interface". This note covers what the
-chip needs to place, supply, clock and test it.
+which the chip places six times. Its logical ports, their timing and every
+table format are in "Cremona-SRH interface". This note covers what the chip
+needs to place, supply, clock and test it. Every view below was made for
+the updated kit (see Kit update), from the databases of the kit-update ECO.
 
 Views
 -----
 
-``make slice-views`` writes the hand-off set into
-``build/srh_slice/handoff/`` from the routed databases of both levels.
+``make handoff`` writes the hand-off set into ``build/handoff/`` from the
+ECO'd databases of both levels, with ``SHA256SUMS`` over every file.
 
-======================== ===================================================
-File                     Contents
-======================== ===================================================
-``srh_slice.lef``        Abstract: outline, pins, obstructions on M1 to M9
-``srh_slice.gds``        Layout with the four pipes inside; the SRAM cells
-                         are the kit's fakeram abstracts and hold no layout
-``srh_slice.v``          Netlist of the top and of ``srh_pipe``
-``srh_slice_SS.lib``,    Timing models, one corner each, written with the
-``_TT.lib``, ``_FF.lib`` functional constraints and no port driver
-``srh_slice_*.spef``     Extracted wires of the top, one file a corner
-``srh_pipe_*.spef``      Extracted wires of the pipe, for each of its four
-                         instances (``u_pipe0`` to ``u_pipe3``)
-``srh_slice_func.sdc``,  Constraints of the functional and scan-shift modes
-``srh_slice_shift.sdc``
-======================== ===================================================
+================================== ==================================================
+File                               Contents
+================================== ==================================================
+``srh_slice/srh_slice.lef``        Abstract: outline, pins, obstructions on M1 to M9,
+                                   ``VDD`` and ``VSS`` on the M9 straps
+``srh_slice/srh_slice.gds``        Layout with the four pipes inside. The SRAM cells
+                                   are the kit's fakeram abstracts and hold no layout
+``srh_slice/srh_slice.v``          Netlist of the top and of ``srh_pipe``
+``srh_slice/srh_slice_SS.lib``,    Timing models, one corner each, each written in a
+``_TT.lib``, ``_FF.lib``           session with that corner alone, from the
+                                   functional constraints without port drivers
+``srh_slice/srh_slice.spef``       Extracted wires of the top, with the updated rules
+                                   (one model serves every corner)
+``srh_slice/srh_slice_func.sdc``,  Constraints of the functional and scan-shift modes
+``_shift.sdc``
+``srh_pipe/``                      The pipe's GDS, abstract, timing models, netlist,
+                                   SPEF (for each of its four instances, ``u_pipe0``
+                                   to ``u_pipe3``) and SDCs
+``eco_changes.txt``                Cells that the kit-update ECO changed at each level
+================================== ==================================================
 
 The SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
 sets each port budget against the mean clock arrival at the registers of
 this layout. A chip flow without that file must replace those lines with
-the latencies that its own timing reports.
-
-The timing models give each output pin one clock-to-output arc, taken
-from the slow path, so they read hold at the chip's registers more
-optimistically than the layout is. For hold at the slice's outputs, time
-the chip flat with the netlist and both SPEFs, as the project's own flat
-timing does.
-
-The pipe's own timing model, which the slice's flow and sign-off read,
-works the same way. Its setup arcs are written at a 150 ps input slew and
-its hold arcs at an ideal one, and it carries that 150 ps as the
-``max_transition`` of every input pin and 160 fF as the
-``max_capacitance`` of every output pin (the port buffer's limit less its
-wire inside the pipe). The slice's repair and sign-off hold every pipe
-input to that slew, so the model's setup arcs stay valid. Inputs that top
-registers launch (``lst_``, ``tw_``, ``rst_n``) have a 20 ps minimum
-budget at the pipe, the fastest top register's clock to output at FF,
-which the slice's hold check through the model enforces.
+the latencies that its own timing reports (see Timing models).
 
 Placement and pins
 ------------------
 
 Header inputs are on the south edge, each bus under the pipe that takes
 it, and rewrite outputs on the north edge over their pipe. Ring, clocks,
-resets and scan are on the west edge. The slice's own pins use M4 and M6
-on the west edge and the pipes' pin layers (M3 and M5) on the north and
-south edges. Signals inside the slice route on M1 to M7, and M8 and M9
-carry the supply, so chip signals should not cross the slice.
+resets and scan are on the west edge. The east edge has no pin.
+
+===== ======= ======== ===============================================================
+Edge  Pins    Layers   Ports
+===== ======= ======== ===============================================================
+South 3,336   M3, M5   ``hdrN_data`` (768), ``hdrN_meta`` (64), ``hdrN_valid``,
+                       ``hdrN_ready`` for N = 0 to 3
+North 3,248   M3, M5   ``rwN_data`` (768), ``rwN_adj`` (20), ``rwN_strip`` (12),
+                       ``rwN_len`` (7), ``rwN_status`` (4), ``rwN_valid``
+West  270     M4, M6   ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
+                       ``ring_in_frame`` (96), ``ring_in_valid``, ``ring_out_frame``
+                       (96), ``ring_out_valid``, ``scan_in`` (35), ``scan_out`` (35),
+                       ``scan_en``, ``scan_mode``
+===== ======= ======== ===============================================================
+
+Signals inside the slice route on M1 to M7, and M8 and M9 carry the
+supply, so chip signals should not cross the slice. Each header and
+rewrite bus lies over its own pipe, byte *i* of ``hdrN_data`` and of
+``rwN_data`` in one column, so the parser and deparser of pipe *N* should
+sit south and north of it.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on the M9 straps, which run north to south in
-pairs every 8 um, 2.0 um wide over the SRAM columns and 1.6 um elsewhere. The
-static IR-drop limit of 2.5% per rail is split as 0.3% inside a pipe and
-2.2% in the top, and the top's share was judged with feed points on a
-40 um lattice of 16 um bumps for each rail. A chip grid that feeds the
-straps less densely must take its own drop out of that budget.
+pairs every 8 um, 2.0 um wide over the SRAM columns and 1.6 um elsewhere.
+The static IR-drop limit of 2.5% per rail is split as 0.3% inside a pipe
+and 2.2% in the top. Each level's share was judged with feed points on a
+40 um lattice of 16 um bumps for each rail:
+
+====== ========= ========= ================
+Rail   Pipe      Top       Left to the chip
+====== ========= ========= ================
+VDD    0.23%     0.74%     1.53%
+VSS    0.26%     1.52%     0.72%
+====== ========= ========= ================
+
+The drops are the static figures of both ECO sign-offs, at the rail's
+worst point, of the 0.7 V supply.
+
+A chip grid that feeds the straps less densely than that lattice must take
+its own drop out of what is left.
 
 Clocks and resets
 -----------------
@@ -76,10 +93,94 @@ Clocks and resets
 ``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous to each
 other. The chip's clock controller drives the 100 MHz shift clock on
 ``clk`` and ``ring_clk`` in scan shift, so the slice has no clock mux.
-Insertion delay from ``clk`` is at most 595 ps to every flop and SRAM
-and the skew at most 100 ps, so the chip balances its parser and deparser
-to the same figure. Both resets are asserted together at power-up and
-each is held low for at least 32 ns with both clocks running.
+With the updated kit's wires, flat at SS:
+
+============ ================ ========= =================
+Clock        Insertion (late) Skew      Limit
+============ ================ ========= =================
+``clk``      530.5 ps         69.7 ps   595 ps and 100 ps
+``ring_clk`` 110.6 ps         16.5 ps
+============ ================ ========= =================
+
+Insertion counts from the ``clk`` pin to every flop and SRAM clock pin of
+the top and of all four pipes, so the chip balances its parser and
+deparser registers to that figure.
+
+Both resets are asserted together at power-up. Each must be held low for
+at least 32 ns (eight ``ring_clk`` cycles) with both clocks running. The
+sequence after release is in "Cremona-SRH interface", Resets. ``rst_n``
+and ``ring_rst_n`` reach only the first stage of their synchronizers, with
+a bound of one ``clk`` period from the pin and no hold check.
+
+Port budgets
+------------
+
+The SDCs give each interface this share of the cycle outside the slice,
+counted from the mean clock arrival at the slice's registers. Every
+minimum delay is 0, so the slice holds every input against a register
+that launches at the clock edge, and every output is held for the chip's
+hold check at its own register. The ports are driven by a BUFx4 in the
+SDC and loaded with 10 fF. The slew limit is 320 ps on every pin.
+
+============================================ ===== =========================== ===========
+Ports                                        Clock Input, max                  Output, max
+============================================ ===== =========================== ===========
+``hdrN_valid``, ``hdrN_data``, ``hdrN_meta`` clk   450 ps
+``hdrN_ready``                               clk                               450 ps
+``rwN_*``                                    clk                               400 ps
+``ring_in_*``, ``ring_out_*``                ring  2000 ps                     2000 ps
+``scan_in``, ``scan_out`` (chains 0 to 33)   clk   450 ps                      400 ps
+``scan_in[34]``, ``scan_out[34]``            ring  450 ps                      400 ps
+``rst_n``, ``ring_rst_n``                    none  1000 ps to the synchronizer
+============================================ ===== =========================== ===========
+
+In shift mode every port has 3000 ps each way of the 10 ns shift cycle.
+
+Timing models
+-------------
+
+The models are OpenSTA's ``write_timing_model`` of the routed slice, so
+they carry what that writer keeps. We timed every port both ways, through
+the model in a one-instance wrapper and flat with both netlists and both
+SPEFs, with the same SDC (``make handoff-compare``,
+``scripts/model_compare.py``). Differences are model minus flat, and a
+positive slack difference means the model is optimistic:
+
+=============== ============== ============== =======================
+Interface       Setup at SS    Hold at FF     Largest hold difference
+=============== ============== ============== =======================
+``hdrN`` inputs -17.8 to -18.7 +27.2 to +27.7 ``hdr0_data[655]``
+``hdrN_ready``  -36.0 to -37.4 +95.0 to +95.8 ``hdr3_ready``
+``rwN`` outputs -19.9 to -20.7 +34.9 to +36.2 ``rw3_strip[11]``
+``ring_in_*``   +41.1          +8.4           ``ring_in_frame[66]``
+``ring_out_*``  -6.7           +14.7          ``ring_out_frame[75]``
+``scan_in``     false path     +31.5          ``scan_in[6]``
+``scan_out``    -16.7          +27.4          ``scan_out[27]``
+=============== ============== ============== =======================
+
+Setup figures are the worst slack of each interface, hold figures the
+largest difference at one port, both in ps, from ``make handoff-compare``
+on the hand-off of commit 38d7c6f. The comparison fails its own 10 ps
+bound on the optimistic side in 17 places, and those are listed as open.
+
+The model differs from flat timing in these ways, which the chip must
+allow for:
+
+* Setup and hold checks on the inputs are scalar, written at an ideal
+  input slew, so they do not follow the chip's input slew. With a BUFx4
+  driving the pin, flat timing sees 15.4 to 82.0 ps of input slew.
+* Clock to output is one arc a pin, taken from the late path, with the
+  early path derived from it. Output hold at the chip's registers reads
+  optimistic by up to 95.8 ps (``hdrN_ready``) and 36.2 ps (``rwN``), so time hold at the slice's outputs
+  flat, with the netlist and both SPEFs.
+* The checks are written without the 5% OCV derate of the flat timing,
+  which leaves the model optimistic where a check's own delay is long:
+  the ring inputs' setup by up to 41.1 ps.
+* The reset bounds (``set_max_delay -ignore_clock_latency``) become
+  ordinary setup arcs against the clock period.
+* Clock-to-output tables follow the load from 2.88 to 184.32 fF.
+
+For sign-off at the chip, time the slice flat.
 
 Test
 ----
@@ -89,4 +190,27 @@ and one ring-domain chain in the top), mapped to ``scan_in`` and
 ``scan_out`` as "Cremona-SRH interface", Scan chains, gives. ``scan_mode``
 holds every SRAM idle, so the SRAMs need their own test. Chains shift with
 ``scan_en`` and ``scan_mode`` at 1 and invert between some stages, as the
-ASAP7 scan flop has only an inverted output.
+ASAP7 scan flop has only an inverted output. Chain 34 shifts on
+``ring_clk``, the others on ``clk``.
+
+Kit update
+----------
+
+The views were made for the updated ASAP7 kit: every SLVT flip-flop, latch
+and clock gate and every inverter with a fractional drive is barred, and
+M1 to M5 capacitance is 12% higher ("Kit update"). Both levels were moved
+to it by an ECO on their routed databases, with outlines, pins, pin order
+and SRAM placement unchanged:
+
+========== ============== ===== ======= ======= ===== ===========
+Level      Cells at start Added Removed Resized Moved Changed
+========== ============== ===== ======= ======= ===== ===========
+srh_pipe   27,332         8     0       0       0     0.03%
+srh_slice  25,430         43    0       9       0     0.20%
+========== ============== ===== ======= ======= ===== ===========
+
+Cells are counted without fill, taps included, against the level's routed
+database at the start of the ECO (``eco_changes.txt``), under the 8% that
+the kit update allows.
+
+No barred cell is left in either level.

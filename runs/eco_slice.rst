@@ -78,7 +78,17 @@ model moved the worst request path to +7.3 ps flat.
 Sign-off
 --------
 
-SIGNOFF_LINE
+``signoff run signoff/srh_slice_eco.toml`` (recorded, with the ECO'd
+pipe's sign-off as its level below) reads::
+
+    SIGNOFF PASS srh_slice_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +8.4 ps at SS and hold +11.9 ps at FF through the pipes'
+models, IR drop 0.74% on VDD and 1.52% on VSS, no DRC or routing
+violation, and the [frozen] logic, pins, pin order and outline
+unchanged. Its mutation check passes with one survivor,
+``u_ring.engine_rst_n`` stuck at 1 in the ring node's commit logic, which
+has no test or proof yet.
 
 What was not checked
 --------------------

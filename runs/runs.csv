@@ -43,3 +43,9 @@ slice_grt_4,srh_slice,global route,26.9,0,4.4,0,,,2026-12-25,4e71c42,after repai
 slice_final_3,srh_slice,final,43.5,0,12.7,0,0,52775.9,2026-12-25,4e71c42,sign-off: every design check passes; fails only levels and two stale pending rows; flat insertion 522.9 ps and skew 54.9 ps; flat hold -3.1 ps on the pipe's SRAM input
 slice_final_3b,srh_slice,sign-off,43.5,0,12.7,0,0,52775.9,2026-12-26,4266240,whole sign-off again after the pipe's OPEN run; SIGNOFF OPEN srh_slice (28 passed; open: levels); recorded
 pipe_eco_1,srh_pipe_eco,kit-update ECO,28.5,0,9.5,0,0,,2026-12-26,30faee0,updated kit; 189 hold cells added (0.70%); route clean in the first attempt; flow extraction figures; built before the last repair.tcl change
+pipe_holdeco_1,srh_pipe,hold ECO,,,,,,,2026-12-26,76298e0,first hold ECO in the chain; unset_path_exceptions also dropped the SDC's hold exceptions (7842 false endpoints); stopped during routing
+pipe_final_5,srh_pipe,final,39.6,0,0.3,0,0,5858.8,2026-12-26,76298e0,hold ECO in the chain (193 cells); inputs at zero hold margin; SIGNOFF PASS srh_pipe (28 passed); recorded
+pipe_eco_2,srh_pipe_eco,kit-update ECO,28.1,0,4.0,0,0,5859.5,2026-12-26,aa1282f,8 of 27332 cells (0.03%); route 75 min at 4 threads; SIGNOFF PASS srh_pipe_eco (29 passed); recorded
+slice_grt_5,srh_slice,global route,1.1,0,18.1,0,,,2026-12-26,4590944,rebuilt on the pipe with its hold ECO; RSZ-0064 hold not within margin everywhere; 3253 hold cells at the tree
+slice_final_4,srh_slice,final,-18.6,-18.6,-2.8,0,0,52725.9,2026-12-26,4590944,sign-off fails setup at u_pipe0/hdr_valid, hold on pipe 1's requests and one pipe input's slew (150.6 ps); flat hold -13.8 ps; insertion 516.1 ps; skew 68.7 ps; recorded
+slice_eco_2,srh_slice_eco,kit-update ECO,8.4,0,11.9,0,0,52730.3,2026-12-26,aa1282f,52 of 25430 cells (0.20%); flat under the updated kit setup +33.1 ps and hold +7.3 ps; SIGNOFF PASS srh_slice_eco (30 passed); recorded

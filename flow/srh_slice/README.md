@@ -80,15 +80,19 @@ needs, each leaf and SRAM chain is sized in whole buffers, an SRAM that is
 still late with no chain moves one buffer up the tree, and a second pass
 corrects each chain by what the first left.
 
-After repair, on placement parasitics (insertion is the midpoint of early
-and late arrival):
+On global-route wires after the rebalance and repair (insertion is the
+midpoint of early and late arrival; `reports/5_1_grt_clock_tree.txt` of
+the flow of commit 4590944):
 
 | Corner | Top flops min / mean / max | Skew | SRAM pins | Pipe pins | Pipe flops | Top against pipe |
 | --- | --- | --- | --- | --- | --- | --- |
-| SS | 521.9 / 531.5 / 554.8 ps | 32.9 ps | 521.3 to 534.3 ps | 280.7 ps | 523.4 ps | +8.1 ps |
-| FF | 352.2 / 362.0 / 387.8 ps | 35.7 ps | 353.2 to 366.2 ps | 207.5 ps | 359.1 ps | +2.9 ps |
+| SS | 467.8 / 486.6 / 520.5 ps | 52.7 ps | 513.0 to 522.7 ps | 257.9 ps | 495.9 ps | -9.3 ps |
+| FF | 299.6 / 318.9 / 355.0 ps | 55.4 ps | 331.1 to 333.8 ps | 185.5 ps | 333.8 ps | -14.9 ps |
 
-The ring clock's 199 flops sit at 101 ps (SS), 8.7 ps apart.
+Flat on the routed slice, the arbiter's queue flops are the latest sinks
+(516.1 ps at SS), so the top's own spread sets the skew (68.7 ps).
+
+The ring clock's 199 flops sit at 108 ps (SS), 13.0 ps apart.
 
 ## Repair and routing
 

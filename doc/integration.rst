@@ -158,21 +158,23 @@ Interface       Setup at SS    Hold at FF     Largest hold difference
 ``scan_out``    -16.7          +27.4          ``scan_out[27]``
 =============== ============== ============== =======================
 
-Setup figures are the worst slack of each interface, hold figures the
-largest difference at one port, both in ps, from ``make handoff-compare``
-on the hand-off of commit 38d7c6f. The comparison fails its own 10 ps
+Setup figures compare the worst slack of each interface in the model
+with the flat one, hold figures give the largest difference at one port,
+both in ps, from ``make handoff-compare`` on the hand-off of commit
+38d7c6f. The comparison fails its own 10 ps
 bound on the optimistic side in 17 places, and those are listed as open.
 
 The model differs from flat timing in these ways, which the chip must
 allow for:
 
 * Setup and hold checks on the inputs are scalar, written at an ideal
-  input slew, so they do not follow the chip's input slew. With a BUFx4
-  driving the pin, flat timing sees 15.4 to 82.0 ps of input slew.
+  input slew, so they hold only for a fast edge at the pin. With a BUFx4
+  driving the pin and 10 fF on each output, flat timing sees 15.4 to
+  82.0 ps of input slew, and the figures above include that difference.
 * Clock to output is one arc a pin, taken from the late path, with the
   early path derived from it. Output hold at the chip's registers reads
-  optimistic by up to 95.8 ps (``hdrN_ready``) and 36.2 ps (``rwN``), so time hold at the slice's outputs
-  flat, with the netlist and both SPEFs.
+  optimistic by up to 95.8 ps (``hdrN_ready``) and 36.2 ps (``rwN``), so
+  time hold at the slice's outputs flat, with the netlist and both SPEFs.
 * The checks are written without the 5% OCV derate of the flat timing,
   which leaves the model optimistic where a check's own delay is long:
   the ring inputs' setup by up to 41.1 ps.

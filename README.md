@@ -23,7 +23,9 @@ endpoints by 13.8 ps. The kit-update ECO of the slice repairs all of them:
 its sign-off reads `SIGNOFF PASS srh_slice_eco` (30 passed, recorded), and
 its flat timing under the updated kit passes. The release run (`make
 signoff` on a clean checkout and `signoff run --release` on every level)
-has not been made. The RTL is frozen at commit e3add07.
+has not been made. The RTL is frozen at commit e3add07. CI (`make ci`)
+passed, 10 of 10, on a fresh clone of commit 857929c; later commits change
+only documents.
 
 ## Targets and results
 

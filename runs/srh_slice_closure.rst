@@ -274,3 +274,16 @@ slice repairs all three sign-off items on its own database (see "srh_slice:
 kit-update ECO"). The frozen slice needs a rebuild in which the top's
 repair sees the pipe's early clock-to-output as flat timing does, and in
 which the ``hdr_`` inputs' hold and setup are balanced before the tree.
+
+The ``hdr0_valid`` miss in detail, from the routed database at FF: the
+path holds by +45.1 ps with the HB4xp67 (40.5 ps at FF, 114.6 ps at SS),
+so +4.6 ps without it, under the 20 ps margin of the global-route hold
+repair. That repair runs without a setup margin, so it sized the cell
+against the global-route estimate of setup, and extraction then read the
+path 20 ps slower. Without the cell the path would have about 96 ps of
+setup at SS. Two changes follow for the next rebuild of the frozen slice,
+neither tried yet: the global-route hold repair keeps the route's setup
+margin (``repair_timing -hold -setup_margin``), and the top's flow SDC
+gives the pipes' clock-to-output arcs an early derate taken from flat
+timing, so that the repair sees the requests' early arrival as flat
+timing does.

@@ -110,15 +110,15 @@ Open (rows of `signoff/pending`, or listed here):
 - Cells: 134,829 against about 108,000. Delay cells for hold are most of
   the excess (3,886 in each pipe and 4,584 in the top) with the top's
   6,832 port buffers.
-- The top's flat skew grew from 54.9 to 69.7 ps with this rebuild; the
-  arbiter's flops are now the latest sinks.
+- The top's flat skew grew from 54.9 to 68.7 ps with this rebuild (69.7
+  ps after the ECO); the arbiter's flops are now the latest sinks.
 
 ## Using it
 
 Tools: the `signoff` command (the project's sign-off, which the project
 needs and does not contain), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with
-pytest. The ASAP7 kit comes from the flow's platform folder.
+`$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout, SymbiYosys (for
+`make checks-formal`) and Python 3 with pytest. The ASAP7 kit comes from the flow's platform folder.
 
 | Command | What it does |
 |---|---|

@@ -87,8 +87,11 @@ with setup +8.4 ps at SS and hold +11.9 ps at FF through the pipes'
 models, IR drop 0.74% on VDD and 1.52% on VSS, no DRC or routing
 violation, and the [frozen] logic, pins, pin order and outline
 unchanged. Its mutation check passes with one survivor,
-``u_ring.engine_rst_n`` stuck at 1 in the ring node's commit logic, which
-has no test or proof yet.
+``u_ring.engine_rst_n`` stuck at 1 in the ring node's commit logic. The
+bench's ``reset_min`` run now commits a policy under both resets on each
+side of the edge at which the write engine takes the commit, which
+catches it (a mutants-only run of ``srh_slice`` on a scratch copy: 20 of
+20 control mutants caught); this run predates that check.
 
 What was not checked
 --------------------

@@ -505,6 +505,10 @@ module srh_tb;
     if (f.ovr && action >= 4) return fixed_result(p, action == 4 ? 4'd4 : 4'd5, action == 4 ? 20'd0 : 20'd13);
     if (action == 1 && w.invalid[p * 512 + sid] && hdr_mem[id][767:764] == 4'd6)
       return fixed_result(p, 4'd5, 20'd2);
+    // Probe of a policy with count 0
+    if (f.ovr && (action == 2 || action == 3) && pol_known[policy] && pol_value[policy][0][1:0] == 2'd0
+        && hdr_mem[id][767:764] == 4'd6)
+      return fixed_result(p, 4'd5, 20'd12);
     if ((action == 2 || action == 3) && e[819:816] == 4'h8) begin
       if (w.cleared[p]) e[703:576] = '0;
       if (pol_value[policy][0][15:8] == 8'd0) begin
@@ -1904,7 +1908,100 @@ module srh_tb;
       probe_entry(probe_pipe, probe_id, probe_sid, 2);
       wait_cycles(20);
     end
+
+    commit_under_resets();
     drain();
+  endtask
+
+  // Both resets over a commit. The ring reset clears the request, so the
+  // list lands only if the write engine registered the commit before its
+  // reset edge, which is when rst_n is first sampled low at or after the
+  // first clk edge after the frame. The interface allows either outcome, and
+  // we check this boundary because only here can the commit strobe's reset
+  // be seen.
+  task automatic commit_under_resets();
+    int user;
+    int pipe;
+    int policy;
+    int spare;
+    int answer;
+    int outcome;
+    int target;
+    int first_edge;
+    int reset_edge;
+    bit landed;
+    logic [63:0] old_list [7];
+    logic [63:0] new_list [7];
+    logic [63:0] meta;
+
+    user = -1;
+    pipe = 0;
+    for (int p = 0; p < PIPES && user < 0; p++) begin
+      user = find_header(0, p, 1, 0);
+      pipe = p;
+    end
+    check(user >= 0, "no encapsulating header to probe the store with");
+    if (user < 0) return;
+    policy = int'(file_meta(user)[16:9]);
+    check(pol_known[policy], $sformatf("policy %0d of the probe header was never committed", policy));
+    spare = -1;
+    for (int q = 255; q >= 0 && spare < 0; q--) if (!pol_known[q] && !want_known[q][0]) spare = q;
+    check(spare >= 0, "no unused policy number");
+    if (spare < 0 || !pol_known[policy]) return;
+
+    // Old list a copy, new list the same with a count of 0
+    for (int w = 0; w < 7; w++) begin
+      old_list[w] = pol_value[policy][w];
+      new_list[w] = pol_value[policy][w];
+    end
+    new_list[0][1:0] = 2'd0;
+    meta = file_meta(user);
+    meta[16:9] = 8'(spare);
+    $display("commit under both resets: policy %0d copied to %0d, probed on pipe %0d", policy, spare, pipe);
+
+    for (int d = -2; d <= 1; d++) begin
+      // Old list committed and probed
+      for (int w = 0; w < 7; w++) begin
+        want_word[spare][w] = old_list[w];
+        want_known[spare][w] = 1'b1;
+        ring_write(store_addr(spare, w), old_list[w], answer);
+      end
+      commit_policy(spare);
+      settle();
+      for (int i = 0; i < 2; i++) feed[pipe].push_front(probe(user, meta));
+      wait_cycles(40);
+
+      // New list staged, commit with both resets
+      for (int w = 0; w < 7; w++) ring_write(store_addr(spare, w), new_list[w], answer);
+      wait_cycles(3 * MARGIN);
+      target = ring_edge_after($realtime) + 4;
+      first_edge = $rtoi($floor(ring_edge_time(target) / period_ns - 0.5)) + 1;
+      reset_edge = first_edge + d;
+      fork
+        ring_xfer_at({4'd0, REQUEST, 2'b00, store_addr(spare, 7), 64'd0}, target, outcome);
+        begin
+          wait_until(clk_edge_time(reset_edge) - 0.5 * period_ns);
+          fork
+            core_reset_pulse(32.0, 1'b0);
+            ring_reset_pulse(32.0);
+          join
+        end
+      join
+      check(core_k == reset_edge, $sformatf("core reset first sampled at edge %0d, not %0d", core_k, reset_edge));
+      check(outcome == ACCEPTED, $sformatf("commit before both resets answered %0d", outcome));
+      landed = reset_edge >= first_edge;
+      $display("commit sampled at ring edge %0d, first clk edge after it %0d, core reset from edge %0d: %s",
+               target, first_edge, core_k, landed ? "new list" : "old list");
+
+      // Outcome probed
+      if (outcome != LOST && outcome != BUSY) note_answer(store_addr(spare, 7), 64'd0, outcome);
+      for (int w = 0; w < 7; w++) pol_value[spare][w] = landed ? new_list[w] : old_list[w];
+      pol_known[spare] = 1'b1;
+      restore_registers();
+      settle();
+      for (int i = 0; i < 2; i++) feed[pipe].push_front(probe(user, meta));
+      wait_cycles(40);
+    end
   endtask
 
   task automatic test_table_write();

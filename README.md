@@ -81,7 +81,13 @@ Closed:
   comparison with flat timing (`make handoff-compare`), described in
   `doc/integration.rst`.
 - The pipe's two surviving mutants, proven equivalent under the
-  interface's rules (`tests/formal`, `make checks-formal`).
+  interface's rules (`tests/formal`, `make checks-formal`). The top's one
+  survivor (`u_ring.engine_rst_n` stuck at 1, so a commit strobe escapes
+  the engine's reset) is caught by a new check in the bench's
+  `reset_min` run: a commit under both resets, placed on each side of the
+  edge at which the write engine takes it (`signoff run
+  signoff/srh_slice.toml --only mutants` on a scratch copy: 20 of 20
+  control mutants caught). The recorded sign-off runs predate that check.
 - The interface specification, the plan, the design review table, the
   RTL of both levels (frozen at commit e3add07), the Python reference
   model, the self-checking testbench with coverage, mutants and gate-level
@@ -105,8 +111,6 @@ Open (rows of `signoff/pending`, or listed here):
 - Release 1.0: `make signoff` on a clean checkout (which now builds the
   frozen levels, both ECOs, all four sign-offs, the checks and the
   hand-off side by side) and `signoff run --release` on every level.
-- The top's mutation check leaves one fault alive (`u_ring.engine_rst_n`
-  stuck at 1 in the commit logic); it has no test or proof yet.
 - Cells: 134,829 against about 108,000. Delay cells for hold are most of
   the excess (3,886 in each pipe and 4,584 in the top) with the top's
   6,832 port buffers.

@@ -269,7 +269,9 @@ List return and requests, M4 x 1.12   list return +203.6 ps, requests +490.5 ps,
 Scan flush, reset, SLVT, floorplans   35 chains, 32,859 flops                        PASS
 ===================================== ============================================== ========
 
-Both misses are listed in ``signoff/pending``. The kit-update ECO of the
+Both misses are listed in ``signoff/pending``, with the three sign-off
+items, and a second whole run (recorded) reads ``SIGNOFF OPEN srh_slice
+(not signed off): 27 passed; open: slack, electrical``. The kit-update ECO of the
 slice repairs all three sign-off items on its own database (see "srh_slice:
 kit-update ECO"). The frozen slice needs a rebuild in which the top's
 repair sees the pipe's early clock-to-output as flat timing does, and in

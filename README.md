@@ -16,16 +16,16 @@ register-ring node that writes every table.
 The design is **not signed off**. The pipe passes its sign-off on the
 installed kit (`SIGNOFF PASS srh_pipe`) and after the kit-update ECO
 (`SIGNOFF PASS srh_pipe_eco`). The slice top, rebuilt this round on the
-pipe with its new hold ECO, fails three items of its own sign-off
-(`SIGNOFF FAIL srh_slice`, recorded before those items became pending
-rows), and flat timing of that frozen slice misses hold on six request
+pipe with its new hold ECO, misses three items of its own sign-off,
+now rows of `signoff/pending` (`SIGNOFF OPEN srh_slice`, 27 passed,
+recorded), and flat timing of that frozen slice misses hold on six request
 endpoints by 13.8 ps. The kit-update ECO of the slice repairs all of them:
 its sign-off reads `SIGNOFF PASS srh_slice_eco` (30 passed, recorded), and
 its flat timing under the updated kit passes. The release run (`make
 signoff` on a clean checkout and `signoff run --release` on every level)
 has not been made. The RTL is frozen at commit e3add07. CI (`make ci`)
-passed, 10 of 10, on a fresh clone of commit 857929c; later commits change
-only documents.
+passed, 10 of 10, on a fresh clone of commit 3122aec; later commits change
+only documents and records.
 
 ## Targets and results
 
@@ -94,8 +94,8 @@ Closed:
   runs, and the own checks with their fail-once tests.
 
 Open (rows of `signoff/pending`, or listed here):
-- The frozen slice's sign-off (`srh_slice`) fails setup by 18.6 ps at
-  `u_pipe0/hdr_valid`, hold by 2.8 ps at FF on pipe 1's requests into the
+- The frozen slice's sign-off (`SIGNOFF OPEN srh_slice`) misses setup by
+  18.6 ps at `u_pipe0/hdr_valid`, hold by 2.8 ps at FF on pipe 1's requests into the
   arbiter and one pipe input's slew (150.6 ps against 150 ps). The first
   comes from the pipe's hold ECO: the pipe's model now asks the top for
   the whole hold of `hdr_valid`, and the top's repair put an HB4xp67 on

@@ -445,4 +445,4 @@ test can catch them. ``make checks-formal`` proves both equivalent with
 SymbiYosys under the interface's rules for the list return, and shows
 two variants failing: a neighbouring fault that drops a segment, and
 returns allowed one cycle early. The argument and the results are in
-``tests/formal/README.rst``.
+"Builder mutants", beside the proof in ``tests/formal``.

@@ -78,8 +78,8 @@ Closed:
   kit (`make eco-checks`), with the list return, requests and segment
   select reported by name.
 - The hand-off set from the ECO'd databases (`make handoff`) and its
-  comparison with flat timing (`make handoff-compare`), described in
-  `doc/integration.rst`.
+  comparison with flat timing (`make handoff-compare`), described in the
+  integration notes.
 - The pipe's two surviving mutants, proven equivalent under the
   interface's rules (`tests/formal`, `make checks-formal`). The top's one
   survivor (`u_ring.engine_rst_n` stuck at 1, so a commit strobe escapes

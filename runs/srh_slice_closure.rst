@@ -289,3 +289,11 @@ margin (``repair_timing -hold -setup_margin``), and the top's flow SDC
 gives the pipes' clock-to-output arcs an early derate taken from flat
 timing, so that the repair sees the requests' early arrival as flat
 timing does.
+
+A trial of both changes, on a scratch copy of the frozen slice (not
+committed, ``make top-gds`` and ``make checks-step-flat_timing`` there):
+global-route repair ended at +6.5 ps of setup (+1.1 ps before) with 1,302
+hold cells, the router converged to no marker, and the slice has 21,837
+cells of its own. Flat timing passes in both modes, setup +23.0 ps at SS
+and hold +8.9 ps at FF (-13.8 ps before), with the list return at
++241.7 ps of setup. Its sign-off was not run.

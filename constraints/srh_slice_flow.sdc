@@ -2,6 +2,14 @@
 
 source constraints/srh_slice_func.sdc
 
+# Requests from the pipes
+# The pipe's model gives each output one clock-to-output arc from the late
+# path and derives the early one at 0.95 of it, about 60 ps later than the
+# flat early path on req_ (222 against 160 ps at FF). The arbiter's queue
+# registers, which take only the requests, get 60 ps more hold uncertainty,
+# so that repair pads those paths as flat timing needs.
+set_clock_uncertainty -hold 70 [get_pins {u_arbiter.g_queue*.in_*/CLK}]
+
 # Test inputs
 # Sign-off holds scan_en and scan_mode in each mode, but the flow frees them,
 # because repair skips a net under case analysis and scan_en reaches every

@@ -48,7 +48,8 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -61,7 +61,7 @@ wait
 # Top sign-off, own checks of the frozen levels, top ECO and pipe ECO sign-off
 step top_signoff bash -c "$(declare -f after verdict); out=$out; after top_layout && verdict srh_slice"
 step checks bash -c "$(declare -f after); out=$out; after top_layout &&
-  make checks && make kit-selftest kit-banned kit-margins eco-selftest"
+  make checks && make kit-selftest kit-banned kit-margins"
 step eco_top bash -c "$(declare -f after); out=$out; after top_layout eco_pipe &&
   make eco-top-gds eco-top-checks ECO_THREADS=6"
 step eco_pipe_signoff bash -c "$(declare -f after verdict); out=$out; after eco_pipe &&
@@ -71,7 +71,9 @@ wait
 # Top ECO sign-off, own checks of the ECO'd levels and the hand-off views
 step eco_top_signoff bash -c "$(declare -f after verdict); out=$out; after eco_top eco_pipe_signoff &&
   verdict srh_slice_eco ${eco_top_paths[*]}"
-step eco_checks bash -c "$(declare -f after); out=$out; after eco_top && make eco-checks"
+# The ECO checks' fail-once tests edit copies of both ECO'd databases, so they
+# wait for the top's ECO
+step eco_checks bash -c "$(declare -f after); out=$out; after eco_top && make eco-checks eco-selftest"
 step handoff bash -c "$(declare -f after); out=$out; after eco_top && make handoff handoff-compare"
 wait
 

@@ -13,23 +13,25 @@ register-ring node that writes every table.
 
 ![The slice after the kit-update ECO: the pipes as blocks in a row, the SRAM columns at the west edge, the north band above](doc/images/srh_slice_eco.png)
 
-The design is **not signed off**. The pipe passes its sign-off on the
-installed kit (`SIGNOFF PASS srh_pipe`) and after the kit-update ECO
-(`SIGNOFF PASS srh_pipe_eco`). The slice top, rebuilt this round on the
-pipe with its new hold ECO, misses three items of its own sign-off,
-now rows of `signoff/pending` (`SIGNOFF OPEN srh_slice`, 27 passed,
-recorded), and flat timing of that frozen slice misses hold on six request
-endpoints by 13.8 ps. The kit-update ECO of the slice repairs all of them:
-its sign-off reads `SIGNOFF PASS srh_slice_eco` (30 passed, recorded), and
-its flat timing under the updated kit passes. The release run (`make
-signoff` on a clean checkout and `signoff run --release` on every level)
-has not been made. The RTL is frozen at commit e3add07. CI (`make ci`)
-passed, 10 of 10, on a fresh clone of commit 3122aec; later commits change
-only documents and records.
+The design is **not signed off** in full. The release run (`make signoff`
+on a clean checkout of commit 1906260, "Release run" in `runs/`) gives
+`SIGNOFF PASS srh_pipe`, `SIGNOFF PASS srh_slice` and `SIGNOFF PASS
+srh_pipe_eco`, all recorded, and `signoff run --release` gives `SIGNOFF
+PASS srh_pipe`. Every own check of the frozen levels passes in that run,
+but its checks step failed on a step-order defect of `scripts/signoff.sh`
+(the ECO checks' fail-once tests ran before the ECO'd top existed), fixed
+at commit 055e829. The slice's ECO sign-off, the ECO checks and the
+hand-off of the release run, and the release sign-offs of the other three
+levels, are still running at this commit. The hand-off model comparison is
+open (`model_compare`). The RTL is frozen at commit e3add07. CI (`make
+ci`) passed, 10 of 10, on a fresh clone of commit 9d0c789; later commits
+change only records, documents, `signoff/pending` and `scripts/signoff.sh`.
 
 ## Targets and results
 
-The product is the slice after the kit-update ECO. Its figures come from
+The product is the slice after the kit-update ECO. Until the release
+run's last phase ends, the figures below are those of the earlier ECO
+runs: they come from
 the ECO runs of the flow of commit aa1282f: `make eco-pipe-gds
 eco-pipe-views eco-top eco-top-gds` on the frozen levels, both ECO
 sign-offs (recorded in `runs/signoff.csv`), `make eco-checks` and `make
@@ -64,16 +66,24 @@ the flow of commit 4590944 (`make pipe-gds pipe-views top-gds`).
 ## State
 
 Closed:
+- The frozen slice, rebuilt from its sources in the release run with the
+  global-route hold repair keeping its setup margin and 60 ps more hold
+  uncertainty on the arbiter's request registers in the flow SDC (the
+  pipe's model gives only a late clock-to-output): `SIGNOFF PASS
+  srh_slice` (29 passed, recorded), flat setup +38.4 ps at SS and hold
+  +5.6 ps at FF, insertion 533.2 ps and skew 82.4 ps ("Release run").
 - The pipe, on its 83.808 x 133.38 um outline at 52.8% utilization, with
   its hold ECO in the chain: `SIGNOFF PASS srh_pipe` (28 passed,
-  recorded). The ECO repairs the SRAM write-data hold that had missed by
+  recorded, release run: setup +33.0 ps, hold +2.2 ps), and `SIGNOFF PASS
+  srh_pipe` again under `signoff run --release` (29 passed). The ECO repairs the SRAM write-data hold that had missed by
   2.9 ps and leaves input paths at zero margin, because a hold cell on an
   input net is charged to the top's setup through the pipe's model
   ("srh_pipe: outline at 1:1.6, port buffers on every port", last section).
 - The kit update: the updated platform copy (`make kit`), the scripted ECO
   of both levels on their routed databases (`flow/eco`), their sign-off
   configurations with [frozen] logic, pins, pin order and outline, and
-  the ECO's own checks. `SIGNOFF PASS srh_pipe_eco` (29 passed, recorded).
+  the ECO's own checks. `SIGNOFF PASS srh_pipe_eco` (29 passed, recorded,
+  release run: 1 cell added, setup +21.0 ps, hold +5.2 ps).
 - Flat timing and the clock tree of the ECO'd slice under the updated
   kit (`make eco-checks`), with the list return, requests and segment
   select reported by name.
@@ -87,35 +97,28 @@ Closed:
   `reset_min` run: a commit under both resets, placed on each side of the
   edge at which the write engine takes it (`signoff run
   signoff/srh_slice.toml --only mutants` on a scratch copy: 20 of 20
-  control mutants caught). The recorded sign-off runs predate that check.
+  control mutants caught). The release run's recorded sign-off of the
+  slice includes that check and kills every drawn mutant.
 - The interface specification, the plan, the design review table, the
   RTL of both levels (frozen at commit e3add07), the Python reference
   model, the self-checking testbench with coverage, mutants and gate-level
   runs, and the own checks with their fail-once tests.
 
 Open (rows of `signoff/pending`, or listed here):
-- The frozen slice's sign-off (`SIGNOFF OPEN srh_slice`) misses setup by
-  18.6 ps at `u_pipe0/hdr_valid`, hold by 2.8 ps at FF on pipe 1's requests into the
-  arbiter and one pipe input's slew (150.6 ps against 150 ps). The first
-  comes from the pipe's hold ECO: the pipe's model now asks the top for
-  the whole hold of `hdr_valid`, and the top's repair put an HB4xp67 on
-  the port net. The second is the pipe's model, whose early
-  clock-to-output is about 60 ps later than the flat early path; flat
-  timing reads -13.8 ps there. The ECO of the slice repairs all three,
-  but the frozen slice needs a rebuild in which the top sees the pipe's
-  early clock-to-output as flat timing does.
 - The hand-off model of the slice is optimistic against flat timing in 17
   places (`model_compare`): hold at FF on every interface (up to 95.8 ps
   on `hdrN_ready`, 36.2 ps on `rwN`) and setup on the ring inputs (41.1
   ps). The integration notes tell the chip to time the slice flat.
-- Release 1.0: `make signoff` on a clean checkout (which now builds the
-  frozen levels, both ECOs, all four sign-offs, the checks and the
-  hand-off side by side) and `signoff run --release` on every level.
+- Release 1.0: the release run's checks step failed on the step-order
+  defect above, and its last phase (the slice's ECO sign-off, the ECO
+  checks, the hand-off) and three of the four `--release` runs had not
+  ended at this commit.
 - Cells: 134,829 against about 108,000. Delay cells for hold are most of
   the excess (3,886 in each pipe and 4,584 in the top) with the top's
   6,832 port buffers.
-- The top's flat skew grew from 54.9 to 68.7 ps with this rebuild (69.7
-  ps after the ECO); the arbiter's flops are now the latest sinks.
+- The top's flat skew is 82.4 ps at SS in the release run (68.7 ps in the
+  previous build), within the 100 ps limit; the arbiter's flops are the
+  latest sinks.
 
 ## Using it
 

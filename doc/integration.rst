@@ -149,19 +149,19 @@ positive slack difference means the model is optimistic:
 =============== ============== ============== =======================
 Interface       Setup at SS    Hold at FF     Largest hold difference
 =============== ============== ============== =======================
-``hdrN`` inputs -17.8 to -18.7 +27.2 to +27.7 ``hdr0_data[655]``
-``hdrN_ready``  -36.0 to -37.4 +95.0 to +95.8 ``hdr3_ready``
-``rwN`` outputs -19.9 to -20.7 +34.9 to +36.2 ``rw3_strip[11]``
-``ring_in_*``   +41.1          +8.4           ``ring_in_frame[66]``
-``ring_out_*``  -6.7           +14.7          ``ring_out_frame[75]``
-``scan_in``     false path     +31.5          ``scan_in[6]``
-``scan_out``    -16.7          +27.4          ``scan_out[27]``
+``hdrN`` inputs -18.4 to -20.3 +27.1 to +28.2 ``hdr2_data[657]``
+``hdrN_ready``  -32.1 to -34.4 +93.6 to +95.0 ``hdr1_ready``
+``rwN`` outputs -18.8 to -20.9 +34.6 to +36.1 ``rw1_strip[11]``
+``ring_in_*``   +36.2          +8.3           ``ring_in_frame[94]``
+``ring_out_*``  -6.2           +12.7          ``ring_out_frame[78]``
+``scan_in``     false path     +34.9          ``scan_in[31]``
+``scan_out``    -13.6          +26.4          ``scan_out[27]``
 =============== ============== ============== =======================
 
 Setup figures compare the worst slack of each interface in the model
 with the flat one, hold figures give the largest difference at one port,
-both in ps, from ``make handoff-compare`` on the hand-off of commit
-38d7c6f. The comparison fails its own 10 ps
+both in ps, from ``make handoff-compare`` in the release run of commit
+1906260. The comparison fails its own 10 ps
 bound on the optimistic side in 17 places, and those are listed as open.
 
 The model differs from flat timing in these ways, which the chip must
@@ -173,11 +173,11 @@ allow for:
   82.0 ps of input slew, and the figures above include that difference.
 * Clock to output is one arc a pin, taken from the late path, with the
   early path derived from it. Output hold at the chip's registers reads
-  optimistic by up to 95.8 ps (``hdrN_ready``) and 36.2 ps (``rwN``), so
+  optimistic by up to 95.0 ps (``hdrN_ready``) and 36.1 ps (``rwN``), so
   time hold at the slice's outputs flat, with the netlist and both SPEFs.
 * The checks are written without the 5% OCV derate of the flat timing,
   which leaves the model optimistic where a check's own delay is long:
-  the ring inputs' setup by up to 41.1 ps.
+  the ring inputs' setup by up to 36.2 ps.
 * The reset bounds (``set_max_delay -ignore_clock_latency``) become
   ordinary setup arcs against the clock period.
 * Clock-to-output tables follow the load from 2.88 to 184.32 fF.

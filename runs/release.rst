@@ -65,3 +65,7 @@ Reset, SLVT share, floorplans                                                   
 =============================== ================================================= ======
 
 Pipe ECO: setup +21.0 ps at SS, hold +5.2 ps at FF, 1 cell added.
+
+``signoff run --release`` on each level, in the same checkout after its
+recorded run, each with its own ``--out``: ``SIGNOFF PASS srh_pipe: 29
+passed`` and ``SIGNOFF PASS srh_pipe_eco: 30 passed``.

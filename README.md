@@ -17,15 +17,14 @@ The design is **not signed off** in full. The release run (`make signoff`
 on a clean checkout of commit 1906260, "Release run" in `runs/`) gives
 `SIGNOFF PASS srh_pipe`, `SIGNOFF PASS srh_slice` and `SIGNOFF PASS
 srh_pipe_eco`, all recorded, and `signoff run --release` gives `SIGNOFF
-PASS srh_pipe`. Every own check of the frozen levels passes in that run,
+PASS srh_pipe` (29 passed) and `SIGNOFF PASS srh_pipe_eco` (30 passed). Every own check of the frozen levels passes in that run,
 but its checks step failed on a step-order defect of `scripts/signoff.sh`
 (the ECO checks' fail-once tests ran before the ECO'd top existed), fixed
 at commit 055e829. The slice's ECO sign-off, the ECO checks and the
-hand-off of the release run, and the release sign-offs of the other three
-levels, are still running at this commit. The hand-off model comparison is
+hand-off of the release run are still running at this commit, as are the
+release sign-offs of both slice levels. The hand-off model comparison is
 open (`model_compare`). The RTL is frozen at commit e3add07. CI (`make
-ci`) passed, 10 of 10, on a fresh clone of commit 9d0c789; later commits
-change only records, documents, `signoff/pending` and `scripts/signoff.sh`.
+ci`) passed, 10 of 10, on a fresh clone of commit 7c87795.
 
 ## Targets and results
 
@@ -111,8 +110,8 @@ Open (rows of `signoff/pending`, or listed here):
   ps). The integration notes tell the chip to time the slice flat.
 - Release 1.0: the release run's checks step failed on the step-order
   defect above, and its last phase (the slice's ECO sign-off, the ECO
-  checks, the hand-off) and three of the four `--release` runs had not
-  ended at this commit.
+  checks, the hand-off) and the `--release` runs of both slice levels had
+  not ended at this commit.
 - Cells: 134,829 against about 108,000. Delay cells for hold are most of
   the excess (3,886 in each pipe and 4,584 in the top) with the top's
   6,832 port buffers.

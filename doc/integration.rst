@@ -77,12 +77,12 @@ and 2.2% in the top. Each level's share was judged with feed points on a
 ====== ========= ========= ================
 Rail   Pipe      Top       Left to the chip
 ====== ========= ========= ================
-VDD    0.23%     0.74%     1.53%
+VDD    0.23%     0.66%     1.61%
 VSS    0.26%     1.52%     0.72%
 ====== ========= ========= ================
 
-The drops are the static figures of both ECO sign-offs, at the rail's
-worst point, of the 0.7 V supply.
+The drops are the static figures of both ECO sign-offs in the release
+run of commit 1906260, at the rail's worst point, of the 0.7 V supply.
 
 A chip grid that feeds the straps less densely than that lattice must take
 its own drop out of what is left.
@@ -93,13 +93,14 @@ Clocks and resets
 ``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous to each
 other. The chip's clock controller drives the 100 MHz shift clock on
 ``clk`` and ``ring_clk`` in scan shift, so the slice has no clock mux.
-With the updated kit's wires, flat at SS:
+With the updated kit's wires, flat at SS (``make eco-checks`` in the
+release run of commit 1906260):
 
 ============ ================ ========= =================
 Clock        Insertion (late) Skew      Limit
 ============ ================ ========= =================
-``clk``      530.5 ps         69.7 ps   595 ps and 100 ps
-``ring_clk`` 110.6 ps         16.5 ps
+``clk``      549.6 ps         84.6 ps   595 ps and 100 ps
+``ring_clk`` 118.4 ps         12.0 ps
 ============ ================ ========= =================
 
 Insertion counts from the ``clk`` pin to every flop and SRAM clock pin of
@@ -207,12 +208,14 @@ and SRAM placement unchanged:
 ========== ============== ===== ======= ======= ===== ===========
 Level      Cells at start Added Removed Resized Moved Changed
 ========== ============== ===== ======= ======= ===== ===========
-srh_pipe   27,332         8     0       0       0     0.03%
-srh_slice  25,430         43    0       9       0     0.20%
+srh_pipe   27,322         1     0       0       0     0.00%
+srh_slice  25,105         32    0       3       0     0.14%
 ========== ============== ===== ======= ======= ===== ===========
 
 Cells are counted without fill, taps included, against the level's routed
 database at the start of the ECO (``eco_changes.txt``), under the 8% that
 the kit update allows.
 
-No barred cell is left in either level.
+No barred cell is left in either level. The slice of these views misses
+the 320 ps slew limit at two pins inside the top, on one request net from
+pipe 3 (443.7 ps at SS), and is not signed off; no port is affected.

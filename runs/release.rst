@@ -27,7 +27,14 @@ checks            2616 s  FAIL: every own check passed, but ``eco-selftest`` ran
                           counted as not run
 eco_top           3258 s  ok: 35 of 25,105 cells changed (0.14%), no barred cell, SRAMs in place
 eco_pipe_signoff  1819 s  ``SIGNOFF PASS srh_pipe_eco: 29 passed``, recorded
+eco_top_signoff   3842 s  ``SIGNOFF FAIL srh_slice_eco (not signed off): 29 passed; failed:
+                          electrical``, recorded
+eco_checks        1874 s  ok: every own check of the ECO'd levels passed
+handoff            458 s  FAIL: the views were written; ``model_compare`` found the model
+                          optimistic in 17 places
 ================= ======= ==================================================================
+
+The run ended ``not signed off: checks eco_top_signoff handoff``.
 
 The step-order defect is fixed in ``scripts/signoff.sh`` at commit
 055e829 (the fail-once tests of the ECO checks now run with
@@ -69,3 +76,47 @@ Pipe ECO: setup +21.0 ps at SS, hold +5.2 ps at FF, 1 cell added.
 ``signoff run --release`` on each level, in the same checkout after its
 recorded run, each with its own ``--out``: ``SIGNOFF PASS srh_pipe: 29
 passed`` and ``SIGNOFF PASS srh_pipe_eco: 30 passed``.
+
+ECO of the slice
+----------------
+
+35 of 25,105 cells changed (0.14%): 28 pipe-input buffers, 4 hold cells,
+3 Vt swaps. The sign-off's electrical check found two pins over the 320
+ps slew limit at SS, in both modes: ``place8768/A`` at 443.7 ps and
+``hold22726/Y`` at 438.6 ps. ``hold22726`` is an HB4xp67 that the ECO's
+hold repair added on ``req_policy[27]`` of pipe 3, at (324.3, 145.5) um,
+and the BUFx3 ``place8768`` that it now drives stands at (262.2, 149.3)
+um; the net between them has 17.9 fF in the sign-off's SS extraction. The
+repair session reads the start database's extracted wires, so a net that
+the repair creates has none, and the hold repair and the ECO's electrical
+report saw no slew there. Everything else passed: setup +21.7 ps, hold
++12.2 ps, IR drop 0.66% VDD and 1.52% VSS, DRC, LVS, frozen pins, outline
+and SRAM places.
+
+Own checks of the ECO'd levels under the updated kit (``make eco-checks``):
+
+=============================== ================================================= ======
+Check                           Figure                                            Result
+=============================== ================================================= ======
+Flat timing, SS                 setup +21.7 ps, hold +31.9 ps                     PASS
+Flat timing, FF                 hold +10.0 ps, both modes                         PASS
+List return, flat               setup +159.8 ps at SS, hold +65.0 ps at FF        PASS
+Requests, flat                  setup +186.3 ps at SS, hold +70.1 ps at FF        PASS
+Segment select, flat            setup +216.8 ps at SS, hold +11.4 ps at FF        PASS
+Flat clock tree, SS             insertion 549.6 ps, skew 84.6 ps                  PASS
+Scan flush                      35 chains, 32,859 flops                           PASS
+Reset, SLVT share, floorplans   SLVT: pipe 1.31%, top 5.35%, slice 2.00%          PASS
+=============================== ================================================= ======
+
+``make eco-selftest``, run after the release run in the same checkout,
+since the run had started its ``macros_top`` test before the ECO'd top
+existed: 4 tests, all failing as they must on their bad inputs.
+
+``make eco-top-image`` in the same checkout drew the ECO'd slice for the
+README; the other pictures in ``doc/images`` are those the release run's
+flow wrote.
+
+``signoff run --release`` on ``srh_slice`` ran in the same checkout after
+the slice's recorded sign-off; ``srh_slice_eco`` was not given a release
+run, because its sign-off failed.
+

@@ -13,54 +13,66 @@ register-ring node that writes every table.
 
 ![The slice after the kit-update ECO: the pipes as blocks in a row, the SRAM columns at the west edge, the north band above](doc/images/srh_slice_eco.png)
 
-The design is **not signed off** in full. The release run (`make signoff`
-on a clean checkout of commit 1906260, "Release run" in `runs/`) gives
-`SIGNOFF PASS srh_pipe`, `SIGNOFF PASS srh_slice` and `SIGNOFF PASS
-srh_pipe_eco`, all recorded, and `signoff run --release` gives `SIGNOFF
-PASS srh_pipe` (29 passed) and `SIGNOFF PASS srh_pipe_eco` (30 passed). Every own check of the frozen levels passes in that run,
-but its checks step failed on a step-order defect of `scripts/signoff.sh`
-(the ECO checks' fail-once tests ran before the ECO'd top existed), fixed
-at commit 055e829. The slice's ECO sign-off, the ECO checks and the
-hand-off of the release run are still running at this commit, as are the
-release sign-offs of both slice levels. The hand-off model comparison is
-open (`model_compare`). The RTL is frozen at commit e3add07. CI (`make
-ci`) passed, 10 of 10, on a fresh clone of commit 7c87795.
+The design is **not signed off**. Release 1.0 was run: `make signoff` on a
+clean checkout of commit 1906260 with an empty `build/` ("Release run" in
+`runs/`) built both levels, both kit-update ECOs, all four sign-offs, the
+own checks and the hand-off, and gave:
+
+| Level | Sign-off (recorded) | `signoff run --release` |
+|---|---|---|
+| `srh_pipe` | `SIGNOFF PASS srh_pipe` (28 passed) | `SIGNOFF PASS srh_pipe` (29 passed) |
+| `srh_slice` | `SIGNOFF PASS srh_slice` (29 passed) | see "State" |
+| `srh_pipe_eco` | `SIGNOFF PASS srh_pipe_eco` (29 passed) | `SIGNOFF PASS srh_pipe_eco` (30 passed) |
+| `srh_slice_eco` | `SIGNOFF FAIL srh_slice_eco` (29 passed; failed: electrical) | not run, since its sign-off failed |
+
+`make signoff` ended with `not signed off: checks eco_top_signoff handoff`.
+The slice's ECO failed on slew at two pins of one request net (443.7 ps
+against 320 ps), where the ECO's hold repair put a weak delay cell at the
+driver end of 62 um of wire; the change that addresses it (commit
+listed under "State") has not been through a sign-off run. The checks
+step failed on a step-order defect of `scripts/signoff.sh` (fixed at
+055e829); every own check in it passed, and its one test that did not run
+passed when run afterwards on the same build. The hand-off step failed on
+the model comparison (`model_compare`), which stays open. The RTL is
+frozen at commit e3add07.
 
 ## Targets and results
 
-The product is the slice after the kit-update ECO. Until the release
-run's last phase ends, the figures below are those of the earlier ECO
-runs: they come from
-the ECO runs of the flow of commit aa1282f: `make eco-pipe-gds
-eco-pipe-views eco-top eco-top-gds` on the frozen levels, both ECO
-sign-offs (recorded in `runs/signoff.csv`), `make eco-checks` and `make
-handoff handoff-compare` ("srh_pipe: kit-update ECO", last section, and
-"srh_slice: kit-update ECO" in `runs/`). The frozen levels were built by
-the flow of commit 4590944 (`make pipe-gds pipe-views top-gds`).
+The product is the slice after the kit-update ECO. The figures are from
+the release run of commit 1906260: the sign-offs (recorded in
+`runs/signoff.csv`), `make checks`, `make eco-checks` and `make handoff
+handoff-compare` inside `make signoff`, and `scripts/cell_classes.py` on
+its ECO'd databases.
 
 | Target (specification) | Limit | Measured, ECO'd design under the updated kit | Run |
 |---|---|---|---|
-| Core clock, pipe | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty, 5% OCV | setup +28.1 ps, hold +4.0 ps | pipe ECO sign-off |
-| Core clock, top (pipe as its model) | as above | setup +8.4 ps, hold +11.9 ps | slice ECO sign-off |
-| Flat timing of the slice | no negative slack, SS and FF, both modes | setup +33.1 ps at SS, hold +7.3 ps at FF | `make eco-checks`, flat_timing |
-| List return, requests, segment select (flat) | positive slack | setup +177.4, +474.4 and +221.5 ps at SS; hold +40.5, +7.3 and +11.4 ps at FF | same |
-| Clock insertion, flat from `clk` | at most 595 ps | 530.5 ps at SS | `make eco-checks`, clock_tree |
-| Clock skew, flat | at most 100 ps | 69.7 ps at SS | same |
-| Static IR drop | 2.5% a rail: pipe 0.3%, top 2.2% | pipe 0.23% VDD, 0.26% VSS; top 0.74% VDD, 1.52% VSS | both ECO sign-offs |
+| Core clock, pipe | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty, 5% OCV | setup +21.0 ps, hold +5.2 ps | pipe ECO sign-off |
+| Core clock, top (pipe as its model) | as above | setup +21.7 ps, hold +12.2 ps | slice ECO sign-off |
+| Flat timing of the slice | no negative slack, SS and FF, both modes | setup +21.7 ps at SS, hold +10.0 ps at FF | `make eco-checks`, flat_timing |
+| List return, requests, segment select (flat) | positive slack | setup +159.8, +186.3 and +216.8 ps at SS; hold +65.0, +70.1 and +11.4 ps at FF | same |
+| Clock insertion, flat from `clk` | at most 595 ps | 549.6 ps at SS | `make eco-checks`, clock_tree |
+| Clock skew, flat | at most 100 ps | 84.6 ps at SS | same |
+| Slew, capacitance | Liberty's and the SDC's limits | **missed**: 443.7 ps at two pins of one top net against 320 ps | slice ECO sign-off |
+| Static IR drop | 2.5% a rail: pipe 0.3%, top 2.2% | pipe 0.23% VDD, 0.26% VSS; top 0.66% VDD, 1.52% VSS | both ECO sign-offs |
 | DRC and LVS | no class beyond a stock block's | pass at both levels, no router marker | both ECO sign-offs |
-| Barred cells (kit update) | none | none in 25,783 pipe and 21,512 top instances | `make eco-pipe-checks eco-top-checks` |
-| ECO change count | under 8% of each level's cells | pipe 8 of 27,332 (0.03%); slice 52 of 25,430 (0.20%), 43 added and 9 resized | same, and [frozen] in both sign-offs |
+| Barred cells (kit update) | none | none in 25,766 pipe and 21,176 top instances | ECO steps of `make signoff` |
+| ECO change count | under 8% of each level's cells | pipe 1 of 27,322 (0.00%); slice 35 of 25,105 (0.14%), 32 added and 3 resized | same, and [frozen] in both sign-offs |
 | Outlines, pins, SRAM places | unchanged by the ECO | unchanged | [frozen] and eco_macros |
-| SLVT share | at most 25% of cells | pipe 1.31%, top 5.27%, slice 1.99% | `make eco-checks`, slvt_share |
+| SLVT share | at most 25% of cells | pipe 1.31%, top 5.35%, slice 2.00% | `make eco-checks`, slvt_share |
 | Pipe utilization and outline | 52% final; 1:1.6 within 1%, at most 11,200 um² | 52.8%; 83.808 x 133.38 um, 1:1.591, 11,178 um² | `make eco-checks`, floorplan_pipe |
 | Top outline and channels | 2.4 to 2.6; at most 76,500 um²; channels at most 12 um | 432.0 x 176.58 um, 2.446:1, 76,283 um²; 4.32 um | `make eco-checks`, floorplan_top |
 | Throughput | one header per cycle per pipe | 1000 headers per 1000 cycles, worst pipe | pipe sign-off, bench run `workload` |
 | Encapsulation | one list per cycle per slice | 1000 lists per 1000 cycles | same |
 | Latency, uncontended | at most 13 cycles | 9 cycles | same |
-| Coverage | 90% of lines and branches | pipe 99.74% and 98.88% | pipe sign-off |
+| Coverage | 90% of lines and branches | pipe 99.74% and 98.88%, top 99.81% and 98.81% | frozen sign-offs |
 | Scan | every chain shifts | 35 chains, 32,859 flops | `make eco-checks`, scan_flush |
-| Hand-off model against flat timing | stated in the integration notes | hold at FF optimistic by up to 95.8 ps (`hdrN_ready`), setup at SS by up to 41.1 ps (`ring_in_frame`) | `make handoff-compare` |
-| Cells, all levels | about 108,000 placed | 134,829: 4 x 27,340 pipe cells and 25,469 top cells, taps and SRAMs included | `scripts/cell_classes.py` on the ECO'd databases |
+| Hand-off model against flat timing | stated in the integration notes | hold at FF optimistic by up to 95.0 ps (`hdrN_ready`), setup at SS by up to 36.2 ps (`ring_in_frame`) | `make handoff-compare` |
+| Cells, all levels | about 108,000 placed | 134,429: 4 x 27,323 pipe cells and 25,137 top cells, taps and SRAMs included | `scripts/cell_classes.py` on the ECO'd databases |
+
+The frozen levels in the same run: pipe setup +33.0 ps, hold +2.2 ps;
+slice setup +38.4 ps, hold +5.6 ps, IR 1.52%; flat setup +38.4 ps at SS
+and hold +5.6 ps at FF, insertion 533.2 ps, skew 82.4 ps, list return and
+requests at M4 x 1.12 +142.5 ps ("Release run").
 
 ## State
 
@@ -86,9 +98,11 @@ Closed:
 - Flat timing and the clock tree of the ECO'd slice under the updated
   kit (`make eco-checks`), with the list return, requests and segment
   select reported by name.
-- The hand-off set from the ECO'd databases (`make handoff`) and its
-  comparison with flat timing (`make handoff-compare`), described in the
-  integration notes.
+- The hand-off set from the ECO'd databases (`make handoff`), built in
+  the release run, and its comparison with flat timing (`make
+  handoff-compare`), described in the integration notes.
+- Every own check of both the frozen and the ECO'd levels in the release
+  run, with the fail-once tests of the kit script and of the ECO checks.
 - The pipe's two surviving mutants, proven equivalent under the
   interface's rules (`tests/formal`, `make checks-formal`). The top's one
   survivor (`u_ring.engine_rst_n` stuck at 1, so a commit strobe escapes
@@ -104,20 +118,29 @@ Closed:
   runs, and the own checks with their fail-once tests.
 
 Open (rows of `signoff/pending`, or listed here):
+- `srh_slice_eco`, slew (pending row): 443.7 ps at `place8768/A` and
+  438.6 ps at `hold22726/Y` against 320 ps, in the release run. The ECO's
+  hold repair put an HB4xp67 at the driver end of 62 um of a request net
+  (17.9 fF extracted), and the repair session saw no wire on that new net,
+  because only the start database's nets carry extracted parasitics. The
+  ECO (`flow/eco/repair.tcl`) now estimates every net from the placement
+  after its repairs and runs `repair_design` again with the flows' 30%
+  estimate margin; the result of that change is in "Release run", last
+  section. A new release run is needed: the change reruns both ECOs.
 - The hand-off model of the slice is optimistic against flat timing in 17
-  places (`model_compare`): hold at FF on every interface (up to 95.8 ps
-  on `hdrN_ready`, 36.2 ps on `rwN`) and setup on the ring inputs (41.1
-  ps). The integration notes tell the chip to time the slice flat.
-- Release 1.0: the release run's checks step failed on the step-order
-  defect above, and its last phase (the slice's ECO sign-off, the ECO
-  checks, the hand-off) and the `--release` runs of both slice levels had
-  not ended at this commit.
-- Cells: 134,829 against about 108,000. Delay cells for hold are most of
-  the excess (3,886 in each pipe and 4,584 in the top) with the top's
-  6,832 port buffers.
-- The top's flat skew is 82.4 ps at SS in the release run (68.7 ps in the
-  previous build), within the 100 ps limit; the arbiter's flops are the
-  latest sinks.
+  places (`model_compare`): hold at FF on every interface (up to 95.0 ps
+  on `hdrN_ready`, 36.1 ps on `rwN`) and setup on the ring inputs (36.2
+  ps). `write_timing_model` keeps one clock-to-output arc a pin, from the
+  late path, and writes checks without the OCV derate. The integration
+  notes tell the chip to time the slice flat.
+- Release 1.0 is therefore not signed off: `make signoff` of the release
+  commit failed three steps (above), and `signoff run --release` of
+  `srh_slice_eco` was not run.
+- Cells: 134,429 against about 108,000. Delay cells for hold are most of
+  the excess (3,869 in each pipe and 4,137 in the top) with the top's
+  port buffers.
+- The top's flat skew is 84.6 ps at SS after the ECO (82.4 ps before it),
+  within the 100 ps limit; the arbiter's flops are the latest sinks.
 
 ## Using it
 

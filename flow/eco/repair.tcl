@@ -71,6 +71,19 @@ if {$level eq "pipe"} {
 place_changed $before
 check_placement -verbose
 
+# The nets of new cells have no extracted wires in this session, so repair
+# saw no slew on them: in the slice's ECO an HB4xp67 placed by the hold
+# repair drove 62 um of a request net (17.9 fF), 439 ps at SS after routing
+# against the 320 ps limit. Every net is now estimated from the placement,
+# with the updated kit's wire RC, and repair_design runs once more on that
+# estimate, with the margin that the flows keep between an estimate and
+# extraction (30%): with the ECO's own 5% margin, this pass found nothing
+# to repair on that placement.
+estimate_parasitics -placement
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+place_changed $before
+check_placement -verbose
+
 # Wires of the changed cells and their neighbours
 set changed [changed_cells $before]
 lassign [nets_to_reroute $changed $eco_reach] cells nets

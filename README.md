@@ -29,7 +29,7 @@ own checks and the hand-off, and gave:
 The slice's ECO failed on slew at two pins of one request net (443.7 ps
 against 320 ps), where the ECO's hold repair put a weak delay cell at the
 driver end of 62 um of wire; the change that addresses it (commit
-listed under "State") has not been through a sign-off run. The checks
+83150df) has not been through a sign-off run. The checks
 step failed on a step-order defect of `scripts/signoff.sh` (fixed at
 055e829); every own check in it passed, and its one test that did not run
 passed when run afterwards on the same build. The hand-off step failed on

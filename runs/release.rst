@@ -116,7 +116,8 @@ existed: 4 tests, all failing as they must on their bad inputs.
 README; the other pictures in ``doc/images`` are those the release run's
 flow wrote.
 
-``signoff run --release`` on ``srh_slice`` ran in the same checkout after
-the slice's recorded sign-off; ``srh_slice_eco`` was not given a release
-run, because its sign-off failed.
+``signoff run --release`` on ``srh_slice``, in the same checkout after the
+slice's recorded sign-off: ``SIGNOFF PASS srh_slice: 30 passed``.
+``srh_slice_eco`` was not given a release run, because its sign-off
+failed.
 

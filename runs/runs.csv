@@ -50,6 +50,6 @@ slice_grt_5,srh_slice,global route,1.1,0,18.1,0,,,2026-12-26,4590944,rebuilt on 
 slice_final_4,srh_slice,final,-18.6,-18.6,-2.8,0,0,52725.9,2026-12-26,4590944,sign-off fails setup at u_pipe0/hdr_valid, hold on pipe 1's requests and one pipe input's slew (150.6 ps); flat hold -13.8 ps; insertion 516.1 ps; skew 68.7 ps; recorded
 slice_eco_2,srh_slice_eco,kit-update ECO,8.4,0,11.9,0,0,52730.3,2026-12-26,aa1282f,52 of 25430 cells (0.20%); flat under the updated kit setup +33.1 ps and hold +7.3 ps; SIGNOFF PASS srh_slice_eco (30 passed); recorded
 release_pipe,srh_pipe,final,33.0,0,2.2,0,0,5857.8,2026-12-26,1906260,make signoff on a clean checkout; SIGNOFF PASS srh_pipe (28 passed); recorded; signoff run --release: SIGNOFF PASS (29 passed)
-release_slice,srh_slice,final,38.4,0,5.6,0,0,52690.5,2026-12-26,1906260,make signoff on a clean checkout; SIGNOFF PASS srh_slice (29 passed); recorded; flat setup +38.4 ps SS, hold +5.6 ps FF; insertion 533.2 ps; skew 82.4 ps
+release_slice,srh_slice,final,38.4,0,5.6,0,0,52690.5,2026-12-26,1906260,make signoff on a clean checkout; SIGNOFF PASS srh_slice (29 passed); recorded; flat setup +38.4 ps SS, hold +5.6 ps FF; insertion 533.2 ps; skew 82.4 ps; signoff run --release: SIGNOFF PASS (30 passed)
 release_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,,2026-12-26,1906260,make signoff on a clean checkout; 1 of 27322 cells (0.00%); SIGNOFF PASS srh_pipe_eco (29 passed); recorded; signoff run --release: SIGNOFF PASS (30 passed)
 release_slice_eco,srh_slice_eco,kit-update ECO,21.7,0,12.2,0,0,52694,2026-12-26,1906260,make signoff on a clean checkout; 35 of 25105 cells (0.14%); SIGNOFF FAIL srh_slice_eco (29 passed; failed: electrical): slew 443.7 ps at place8768/A and 438.6 ps at hold22726/Y against 320 ps; recorded

@@ -21,7 +21,7 @@ own checks and the hand-off, and gave:
 | Level | Sign-off (recorded) | `signoff run --release` |
 |---|---|---|
 | `srh_pipe` | `SIGNOFF PASS srh_pipe` (28 passed) | `SIGNOFF PASS srh_pipe` (29 passed) |
-| `srh_slice` | `SIGNOFF PASS srh_slice` (29 passed) | see "State" |
+| `srh_slice` | `SIGNOFF PASS srh_slice` (29 passed) | `SIGNOFF PASS srh_slice` (30 passed) |
 | `srh_pipe_eco` | `SIGNOFF PASS srh_pipe_eco` (29 passed) | `SIGNOFF PASS srh_pipe_eco` (30 passed) |
 | `srh_slice_eco` | `SIGNOFF FAIL srh_slice_eco` (29 passed; failed: electrical) | not run, since its sign-off failed |
 

@@ -110,38 +110,43 @@ SS and FF in functional mode, and the updated kit's sessions read the
 copy's Liberty. The script stops unless the updated rules raise each
 level's wire capacitance by between 0.2% and 12%.
 
-On the routed pipe and top of the frozen levels (the pipe with its hold
-ECO and the slice rebuilt on it), the pipe's wire capacitance rose from
-32.32 pF to 36.18 pF (12.0%) and the top's from 93.27 pF to 103.00 pF
-(10.4%). Slack in ps, setup at SS and hold at FF (``make kit-margins``):
+On the routed pipe and top of the frozen levels in the release run of
+commit 1906260, the pipe's wire capacitance rose from 32.36 pF to 36.23 pF
+(12.0%) and the top's from 92.64 pF to 102.31 pF (10.4%). Slack in ps,
+setup at SS and hold at FF (``make kit-margins``):
 
 ======================================== ====== ========= ======= ======
 Paths                                    Check  Installed Updated Change
 ======================================== ====== ========= ======= ======
-List return into the pipes               setup  +200.5    +177.9  -22.6
-Requests to the arbiter                  setup  +494.5    +476.0  -18.5
-Segment select (E3 registers)            setup  +241.6    +221.4  -20.2
-Segment unit, other registers            setup  +230.9    +202.5  -28.4
-Other paths (policy SRAM address)        setup  +10.8     -37.0   -47.8
-List return into the pipes               hold   +37.5     +40.1   +2.6
-Requests to the arbiter                  hold   -13.8     -19.3   -5.5
-Segment select (E3 registers)            hold   +11.2     +11.5   +0.3
-Other paths                              hold   +9.0      +9.6    +0.6
+List return into the pipes               setup  +184.5    +165.2  -19.3
+Requests to the arbiter                  setup  +400.3    +395.6  -4.7
+Segment select (E3 registers)            setup  +235.2    +216.6  -18.6
+Segment unit, other registers            setup  +229.1    +200.2  -28.9
+Other paths (policy SRAM address)        setup  +38.4     -5.0    -43.4
+List return into the pipes               hold   +61.2     +65.0   +3.8
+Requests to the arbiter                  hold   +56.7     +61.0   +4.3
+Segment select (E3 registers)            hold   +11.2     +11.6   +0.4
+Segment unit, other registers            hold   +9.2      +10.0   +0.8
+Other paths (an arbiter shift path)      hold   +5.6      +6.4    +0.8
 ======================================== ====== ========= ======= ======
 
-The core clock's late insertion at SS went from 516.1 ps to 532.0 ps,
-inside the 595 ps cap, and its skew from 68.7 ps to 71.1 ps. The policy
-SRAM's address path and the requests from pipe 1 miss before the ECO, and
-the ECO's repair starts there.
+The core clock's late insertion at SS went from 533.2 ps to 549.9 ps,
+inside the 595 ps cap, and its skew from 82.4 ps to 85.1 ps. One path
+misses before the ECO, the policy SRAM's address from the arbiter's queue
+(-5.0 ps), and the ECO's repair starts there. In the build before the
+release run, with the requests' hold uncertainty not yet in the top's
+flow SDC, the same table read -37.0 ps on that path and -19.3 ps of hold
+on the requests.
 
 The ECO
 -------
 
 Both levels were moved to the updated kit by the scripted ECO of
 ``flow/eco`` ("srh_pipe: kit-update ECO" and "srh_slice: kit-update ECO"
-in ``runs/``). The pipe changed 8 of 27,332 cells (0.03%) and the slice
-52 of 25,430 (0.20%), with no barred cell left, and outlines, pins, pin
-order and SRAM places unchanged. Flat, with the updated kit's Liberty and
-extraction, the ECO'd slice meets setup (+33.1 ps at SS) and hold
-(+7.3 ps at FF) in both modes, with 530.5 ps of insertion and 69.7 ps of
-skew.
+in ``runs/``, and "Release run"). In the release run the pipe changed 1 of
+27,322 cells (0.00%) and the slice 35 of 25,105 (0.14%), with no barred
+cell left, and outlines, pins, pin order and SRAM places unchanged. Flat,
+with the updated kit's Liberty and extraction, the ECO'd slice meets setup
+(+21.7 ps at SS) and hold (+10.0 ps at FF) in both modes, with 549.6 ps of
+insertion and 84.6 ps of skew. Its sign-off missed slew at two pins of a
+net that the ECO's hold repair had made ("Release run", ECO of the slice).

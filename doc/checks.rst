@@ -401,40 +401,37 @@ Test                       Bad input                                            
 Results
 -------
 
-The figures below come from ``make checks`` on the frozen levels (the pipe
-with its hold ECO and the slice rebuilt on it, flow of commit 4590944) and
-from ``make eco-checks`` on the levels of the kit-update ECO (flow of
-commit aa1282f). The runs are described in "srh_slice: rebuilt on the 1:1.6
-pipe", last section, and "srh_slice: kit-update ECO".
+The figures below come from the release run of commit 1906260 ("Release
+run" in ``runs/``): ``make checks`` on the frozen levels and ``make
+eco-checks`` on the levels of the kit-update ECO, both inside ``make
+signoff`` on a clean checkout.
 
 ===================================== =============================================== ============================================== ========
 Check                                 Frozen levels, installed kit                    ECO'd levels, updated kit                      Result
 ===================================== =============================================== ============================================== ========
-Flat timing, SS                       setup +10.8 ps, hold +30.8 ps                   setup +33.1 ps, hold +32.6 ps                  PASS
-Flat timing, FF                       hold -13.8 ps on 6 request endpoints from       setup +220.2 ps, hold +7.3 ps                  FAIL,
-                                      pipe 1, both modes                                                                             PASS
-List return (flat, by name)           setup +200.5 ps, hold +37.5 ps                  setup +177.4 ps, hold +40.5 ps                 PASS
-Requests (flat, by name)              setup +494.5 ps, hold -13.8 ps                  setup +474.4 ps, hold +7.3 ps                  FAIL,
-                                                                                                                                     PASS
-Segment select (flat, by name)        setup +241.6 ps, hold +11.2 ps                  setup +221.5 ps, hold +11.4 ps                 PASS
-Clock tree, ``core_clk``              insertion 516.1 ps, skew 68.7 ps at SS          insertion 530.5 ps, skew 69.7 ps at SS         PASS
-Clock tree, ``ring_clk``              insertion 108.1 ps, skew 16.2 ps                insertion 110.6 ps, skew 16.5 ps               PASS
+Flat timing, SS                       setup +38.4 ps, hold +30.4 ps                   setup +21.7 ps, hold +31.9 ps                  PASS
+Flat timing, FF                       setup +232.7 ps, hold +5.6 ps                   setup +215.1 ps, hold +10.0 ps                 PASS
+List return (flat, by name)           setup +184.5 ps, hold +61.2 ps                  setup +159.8 ps, hold +65.0 ps                 PASS
+Requests (flat, by name)              setup +400.3 ps, hold +56.7 ps                  setup +186.3 ps, hold +70.1 ps                 PASS
+Segment select (flat, by name)        setup +235.2 ps, hold +11.2 ps                  setup +216.8 ps, hold +11.4 ps                 PASS
+Clock tree, ``core_clk``              insertion 533.2 ps, skew 82.4 ps at SS          insertion 549.6 ps, skew 84.6 ps at SS         PASS
+Clock tree, ``ring_clk``              insertion 117.2 ps, skew 12.8 ps                insertion 118.4 ps, skew 12.0 ps               PASS
 Clock slew                            no SDC sets ``set_max_transition                the same                                       N/A
                                       -clock_path``
-SLVT share                            at most 25% at every level                      the same                                       PASS
+SLVT share                            at most 25% at every level                      pipe 1.31%, top 5.35%, slice 2.00%             PASS
 Pipe utilization and outline          52.8%; 83.808 x 133.38 um, 1:1.591              the same                                       PASS
 Top outline and pipe places           432.0 x 176.58 um, 2.446:1, channels 4.32 um    the same                                       PASS
-List return, M4 x 1.12                setup +203.6 ps into pipe 3, requests +490.5    not run (the updated rules already             PASS
-                                      ps, hold +52.6 ps                               raise M4)
+List return, M4 x 1.12                setup +180.3 ps into pipe 3, requests +401.1    not run (the updated rules already             PASS
+                                      ps, hold +142.5 ps                              raise M4)
 Scan flush, pipe and slice            8 chains, 7,827 flops; 35 chains, 32,859 flops  the same chains                                PASS
 Reset check, ``--stitched``           final netlists of both levels                   ECO'd netlists                                 PASS
 ===================================== =============================================== ============================================== ========
 
-The frozen slice's request hold miss is the pipe's timing model at work:
-it derives the early clock-to-output of ``req_policy`` as 0.95 of the
-late one, about 60 ps later than the flat early path, so the top's repair
-and sign-off saw these paths met. The ECO's repair added hold cells on
-them through the same model, and flat timing reads them at +7.3 ps.
+The requests hold at +56.7 ps on the frozen slice comes from the top's
+flow SDC, which gives the arbiter's request registers 60 ps more hold
+uncertainty: the pipe's timing model derives the early clock-to-output of
+``req_policy`` as 0.95 of the late one, about 60 ps later than the flat
+early path, and the build before the release run read -13.8 ps there.
 
 Builder mutants
 ---------------

@@ -33,8 +33,11 @@ driver end of 62 um of wire; the change that addresses it (commit
 step failed on a step-order defect of `scripts/signoff.sh` (fixed at
 055e829); every own check in it passed, and its one test that did not run
 passed when run afterwards on the same build. The hand-off step failed on
-the model comparison (`model_compare`), which stays open. The RTL is
-frozen at commit e3add07.
+the model comparison (`model_compare`), which stays open. The run began
+on commit 9d0c789 and its checkout was moved to 1906260, which changes
+only `signoff/pending`, before any sign-off step started. The RTL is
+frozen at commit e3add07. CI (`make ci`) passed, 10 of 10, on a fresh
+clone of commit 83801c9; later commits change only documents and records.
 
 ## Targets and results
 

@@ -121,3 +121,29 @@ slice's recorded sign-off: ``SIGNOFF PASS srh_slice: 30 passed``.
 ``srh_slice_eco`` was not given a release run, because its sign-off
 failed.
 
+The ECO's repair change, on a scratch copy
+------------------------------------------
+
+Commit 83150df adds a second ``repair_design`` to the ECO's repair, on
+placement estimates of every net and with the flows' 30% margin. With
+the ECO's own 5% margin the same pass had found nothing to repair. It was
+tried on a scratch copy of this run's build: the frozen slice and the
+ECO'd pipe of the release run, and the slice's ECO steps run again
+(``eco-top-steps``, GDS and the ECO's own checks), then the slice's ECO
+sign-off and the flat timing and clock-tree checks under the updated kit.
+The copy has no lock to compare, and the run was not recorded.
+
+The pass found 6 slew misses on the estimate and made 6 changes: the hold
+repair's new cell on ``req_policy[27]`` of pipe 3 became a BUFx2, and five
+BUFx12f and BUFx16f went on the list-return bus near pipes 2 and 3. The
+ECO changed 40 of 25,105 cells (0.16%) and the router finished with no
+marker in one attempt. ``SIGNOFF PASS srh_slice_eco: 30 passed; not
+applicable: lock, antenna, rebuilt, faults``: setup +20.7 ps, hold +13.0
+ps, worst slew 134.5 ps at a pipe input against its 150 ps limit. Flat,
+with the updated kit: setup +20.7 ps at SS, hold +10.0 ps at FF, list
+return +162.0 ps, requests +354.4 ps (hold +70.3 ps), segment select
++216.8 ps, insertion 550.5 ps, skew 85.7 ps.
+
+The change reruns both ECOs, so it needs a new release run before its
+figures count.
+

@@ -53,3 +53,4 @@ release_pipe,srh_pipe,final,33.0,0,2.2,0,0,5857.8,2026-12-26,1906260,make signof
 release_slice,srh_slice,final,38.4,0,5.6,0,0,52690.5,2026-12-26,1906260,make signoff on a clean checkout; SIGNOFF PASS srh_slice (29 passed); recorded; flat setup +38.4 ps SS, hold +5.6 ps FF; insertion 533.2 ps; skew 82.4 ps; signoff run --release: SIGNOFF PASS (30 passed)
 release_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,,2026-12-26,1906260,make signoff on a clean checkout; 1 of 27322 cells (0.00%); SIGNOFF PASS srh_pipe_eco (29 passed); recorded; signoff run --release: SIGNOFF PASS (30 passed)
 release_slice_eco,srh_slice_eco,kit-update ECO,21.7,0,12.2,0,0,52694,2026-12-26,1906260,make signoff on a clean checkout; 35 of 25105 cells (0.14%); SIGNOFF FAIL srh_slice_eco (29 passed; failed: electrical): slew 443.7 ps at place8768/A and 438.6 ps at hold22726/Y against 320 ps; recorded
+trial_slice_eco,srh_slice_eco,kit-update ECO,20.7,0,13.0,0,0,,2026-12-26,83150df,scratch copy of the release build with the ECO's second repair_design pass; 40 of 25105 cells (0.16%); SIGNOFF PASS srh_slice_eco (30 passed; lock not applicable); not recorded

@@ -128,8 +128,11 @@ Open (rows of `signoff/pending`, or listed here):
   because only the start database's nets carry extracted parasitics. The
   ECO (`flow/eco/repair.tcl`) now estimates every net from the placement
   after its repairs and runs `repair_design` again with the flows' 30%
-  estimate margin; the result of that change is in "Release run", last
-  section. A new release run is needed: the change reruns both ECOs.
+  estimate margin (commit 83150df). Tried on a scratch copy of the release
+  run's build, not recorded: `SIGNOFF PASS srh_slice_eco` (30 passed; the
+  copy has no lock to compare), 40 of 25,105 cells changed, worst slew
+  134.5 ps, flat setup +20.7 ps and hold +10.0 ps ("Release run", last
+  section). A new release run is needed: the change reruns both ECOs.
 - The hand-off model of the slice is optimistic against flat timing in 17
   places (`model_compare`): hold at FF on every interface (up to 95.0 ps
   on `hdrN_ready`, 36.1 ps on `rwN`) and setup on the ring inputs (36.2

@@ -105,7 +105,8 @@ Closed:
   the release run, and its comparison with flat timing (`make
   handoff-compare`), described in the integration notes.
 - Every own check of both the frozen and the ECO'd levels in the release
-  run, with the fail-once tests of the kit script and of the ECO checks.
+  run, with the fail-once tests of the kit script and of the ECO checks
+  (one of those after the run, on its build, as "Release run" says).
 - The pipe's two surviving mutants, proven equivalent under the
   interface's rules (`tests/formal`, `make checks-formal`). The top's one
   survivor (`u_ring.engine_rst_n` stuck at 1, so a commit strobe escapes

@@ -37,7 +37,7 @@ the model comparison (`model_compare`), which stays open. The run began
 on commit 9d0c789 and its checkout was moved to 1906260, which changes
 only `signoff/pending`, before any sign-off step started. The RTL is
 frozen at commit e3add07. CI (`make ci`) passed, 10 of 10, on a fresh
-clone of commit 83801c9; later commits change only documents and records.
+clone of commit 8ada098; later commits change only documents.
 
 ## Targets and results
 

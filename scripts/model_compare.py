@@ -30,14 +30,19 @@ def main():
     parser.set_defaults(sdc=[flat_sta.ROOT / "constraints/srh_slice_func.sdc"])
     parser.add_argument("--slice-lib", required=True, metavar="PATTERN",
                         help="the slice's Liberty model, {corner} standing for SS, TT or FF")
+    parser.add_argument("--slice-early-lib", metavar="PATTERN",
+                        help="the slice's early (hold) companion model, read with read_liberty -min beside "
+                             "the late one, {corner} standing for SS, TT or FF")
     parser.add_argument("--liberty-dir", type=Path, default=flat_sta.KIT,
                         help=f"the standard-cell Liberty folder (default {flat_sta.KIT})")
     parser.add_argument("--tolerance", type=float, default=10.0,
                         help="ps the model may be optimistic on setup at SS and hold at FF")
-    parser.add_argument("--fault", nargs="+", default=[], choices=["setup", "arc", "pin", "budget"],
+    parser.add_argument("--fault", nargs="+", default=[], choices=["setup", "arc", "pin", "budget", "early"],
                         help="setup: one input's setup arc made smaller by the tolerance and 100 ps in a copy of "
                              "the model; arc: another input's setup arc taken out of it; pin: a third input left "
-                             "out of it; budget: the model's clock budgets 5 ps late. The check must fail")
+                             "out of it; budget: the model's clock budgets 5 ps late; early: one output's "
+                             "clock-to-output tables in a copy of the early model later by the tolerance and "
+                             "100 ps. The check must fail")
     args = parser.parse_args()
     out = (args.out or flat_sta.ROOT / "build/checks/model_compare").resolve()
     flat_sta.KIT = args.liberty_dir.resolve()
@@ -55,6 +60,9 @@ def run(args, out):
     ports = netlist_ports(args.top_netlist)
     groups = {name: interface(name) for name, _ in bits(ports)}
 
+    if "early" in args.fault and not args.slice_early_lib:
+        raise Failure("the early fault needs --slice-early-lib")
+
     # Models of every corner, checked against the netlist's ports
     models = {}
     for corner in args.corners:
@@ -68,6 +76,20 @@ def run(args, out):
         model = read_model(text)
         model["path"] = path
         check_ports(model, ports, corner)
+        model["early"] = None
+        if args.slice_early_lib:
+            early = Path(args.slice_early_lib.format(corner=corner)).resolve()
+            if not early.is_file():
+                raise Failure(f"missing {early}")
+            early_text = early.read_text()
+            if "early" in args.fault:
+                early, early_text = late_output_copy(early_text, ports, out / "fault" / early.name,
+                                                     args.tolerance + FAULT_SETUP_MARGIN_PS)
+            early_model = read_model(early_text)
+            check_ports(early_model, ports, corner)
+            if early_model["cell"] != model["cell"]:
+                raise Failure(f"{early} models {early_model['cell']}, the late model {model['cell']}")
+            model["early"] = early
         models[corner] = model
 
     wrapper = out / "wrapper.v"
@@ -93,6 +115,8 @@ def run(args, out):
     for corner in args.corners:
         pipe_spef, top_spef = flat_sta.inputs(args, corner)
         print(f"{corner} model     {flat_sta.describe(models[corner]['path'])}")
+        if models[corner]["early"]:
+            print(f"{corner} early     {flat_sta.describe(models[corner]['early'])}")
         print(f"{corner} SPEFs     pipe {flat_sta.describe(pipe_spef)}, top "
               + (flat_sta.describe(top_spef) if top_spef else "none"))
         if models[corner]["path"].stat().st_mtime < args.top_netlist.stat().st_mtime:
@@ -109,7 +133,7 @@ def run(args, out):
             arrivals = {clock: {"max": times["max"] + FAULT_BUDGET_PS, "min": times["min"]}
                         for clock, times in arrivals.items()}
         script = model_script(out / f"{mode}_{corner}_model", corner, sdcs[mode], models[corner]["path"],
-                              wrapper, arrivals, probes)
+                              models[corner]["early"], wrapper, arrivals, probes)
         model_jobs.append(((mode, corner), script))
     model_results = flat_sta.run_all(model_jobs, args.timeout)
 
@@ -129,6 +153,8 @@ def run(args, out):
         label = f"{mode} {corner}"
 
         report.append(f"\n{label}: flat session {flat_seconds:.0f} s, model session {model_seconds:.0f} s")
+        report.append(f"  model {models[corner]['path'].name}, early (read with -min) "
+                      f"{models[corner]['early'].name if models[corner]['early'] else 'none'}")
         for clock, times in sorted(references[mode, corner].items()):
             report.append(f"  {clock} budgets taken at the flat clock arrival of {times['pin']}: "
                           f"late {times['max']:.2f} ps, early {times['min']:.2f} ps")
@@ -266,6 +292,30 @@ def faulty_copy(kinds, text, ports, path, amount):
     return path, text
 
 
+def late_output_copy(text, ports, path, amount):
+    """The early model with the first output's clock-to-output tables later by amount."""
+    path.parent.mkdir(parents=True, exist_ok=True)
+    for name, direction in bits(ports):
+        if direction != "output":
+            continue
+        block = re.search(r'\n\s*pin\s*\(\s*"' + re.escape(name) + r'"\s*\)\s*\{.*?\n    \}', text, re.S)
+        if block and "rising_edge" in block.group(0):
+            break
+    else:
+        raise Failure("no output with a clock-to-output arc for the early fault")
+    changed = re.sub(r'(cell_(?:rise|fall)\s*\(\s*\w+\s*\)\s*\{\s*index_1\s*\("[^"]*"\);\s*values\(")([^"]*)"',
+                     lambda table: table.group(1) + ",".join(f"{float(value) + amount:.5f}"
+                                                             for value in table.group(2).split(",")) + '"',
+                     block.group(0))
+    if changed == block.group(0):
+        raise Failure(f"no clock-to-output table of {name} to change")
+    print(f"fault: clock-to-output tables of {name} {amount:g} ps later in the early model")
+    text = text[:block.start()] + changed + text[block.end():]
+    path.write_text(text)
+    print(f"fault: early model copy {path}")
+    return path, text
+
+
 def write_wrapper(path, ports, cell):
     names = [name for name, _, _, _ in ports]
     lines = [f"// Made by {Path(__file__).name}: one {cell} with every port wired to a top port of the same name",
@@ -307,7 +357,7 @@ def fresh_liberty(folder):
 
 # Sessions
 
-def model_script(folder, corner, sdc, slice_lib, wrapper, arrivals, probes):
+def model_script(folder, corner, sdc, slice_lib, early_lib, wrapper, arrivals, probes):
     folder.mkdir(parents=True, exist_ok=True)
     libs = flat_sta.libraries(corner, folder.parent / f"liberty_{corner}")
     budgets = " ".join(f"{clock} {{max {times['max']} min {times['min']}}}" for clock, times in arrivals.items())
@@ -316,6 +366,7 @@ def model_script(folder, corner, sdc, slice_lib, wrapper, arrivals, probes):
              f"set run_dir {{{folder}}}",
              "set libraries [list " + " ".join(f"{{{lib}}}" for lib in libs) + "]",
              f"set slice_lib {{{slice_lib}}}",
+             f"set slice_early_lib {{{early_lib or ''}}}",
              f"set wrapper {{{wrapper}}}",
              f"set wrapper_top {WRAPPER_TOP}",
              f"set sdc {{{sdc}}}",

@@ -20,6 +20,9 @@ if {$compare_side eq "model"} {
     read_liberty $library
   }
   read_liberty $slice_lib
+  if {$slice_early_lib ne ""} {
+    read_liberty -min $slice_early_lib
+  }
   read_verilog $wrapper
   link_design $wrapper_top
 

@@ -229,8 +229,10 @@ eco-checks: eco-top eco-pipe-views
 HANDOFF_DIR = build/handoff
 HANDOFF_SLICE = $(HANDOFF_DIR)/srh_slice
 HANDOFF_PIPE = $(HANDOFF_DIR)/srh_pipe
-HANDOFF_FILES = $(addprefix $(HANDOFF_SLICE)/srh_slice,.gds .lef .v .spef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc) \
-	$(addprefix $(HANDOFF_PIPE)/srh_pipe,.gds .lef .v _SS.lib _TT.lib _FF.lib .spef _func.sdc _shift.sdc) \
+HANDOFF_FILES = $(addprefix $(HANDOFF_SLICE)/srh_slice,.gds .lef .v .spef _SS.lib _TT.lib _FF.lib \
+		_SS_early.lib _TT_early.lib _FF_early.lib _func.sdc _shift.sdc) \
+	$(addprefix $(HANDOFF_PIPE)/srh_pipe,.gds .lef .v _SS.lib _TT.lib _FF.lib \
+		_SS_early.lib _TT_early.lib _FF_early.lib .spef _func.sdc _shift.sdc) \
 	$(HANDOFF_DIR)/eco_changes.txt $(HANDOFF_DIR)/SHA256SUMS
 
 .PHONY: handoff handoff-steps
@@ -239,25 +241,30 @@ handoff: eco-top-gds eco-pipe-gds eco-pipe-views
 		--input $(ECO_TOP)/6_final.odb --input $(ECO_TOP)/6_final.v --input $(ECO_TOP)/6_final.gds \
 		--input $(ECO_PIPE)/6_final.odb --input $(ECO_PIPE)/6_final.gds $(addprefix --input ,$(ECO_PIPE_VIEWS)) \
 		--input $(ECO_TOP_START)/6_final.odb --input $(ECO_PIPE_START)/6_final.odb \
-		$(addprefix --input ,$(ECO_KIT_FILES) $(ECO_TOP_SDC) $(ECO_TOP_FLOW)) \
-		--input flow/eco/kit.tcl --input flow/eco/handoff.tcl --input scripts/eco_changes.py \
+		$(addprefix --input ,$(ECO_KIT_FILES) $(ECO_TOP_SDC) $(ECO_TOP_FLOW) $(ECO_PIPE_SDC) $(ECO_PIPE_FLOW)) \
+		--input constraints/srh_pipe_views.sdc \
+		--input flow/eco/kit.tcl --input flow/eco/handoff.tcl --input flow/eco/handoff_pipe.tcl \
+		--input flow/eco/early_model.tcl --input scripts/eco_changes.py \
 		--value '$(FLOW_HOME)' -- $(ECO_MAKE) handoff-steps
 
 handoff-steps:
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_SLICE) $(HANDOFF_PIPE) $(HANDOFF_DIR)/logs
+	cp $(ECO_PIPE)/6_final.gds $(HANDOFF_PIPE)/srh_pipe.gds
+	cp $(ECO_PIPE)/views/srh_pipe.lef $(ECO_PIPE)/views/srh_pipe.v $(ECO_PIPE)/views/srh_pipe_func.sdc \
+		$(ECO_PIPE)/views/srh_pipe_shift.sdc $(HANDOFF_PIPE)/
+	cp $(ECO_PIPE)/views/srh_pipe.spef $(HANDOFF_PIPE)/srh_pipe.spef
+	for corner in SS TT FF; do \
+		ECO_VIEW=$$corner ECO_HANDOFF=$(HANDOFF_PIPE) $(ECO_PIPE_ENV) \
+			$(ECO_OPENROAD) -log $(HANDOFF_DIR)/logs/pipe_$$corner.log flow/eco/handoff_pipe.tcl || exit 1; \
+	done
 	for view in lef extract SS TT FF; do \
-		ECO_VIEW=$$view ECO_HANDOFF=$(HANDOFF_SLICE) $(ECO_TOP_ENV) \
+		ECO_VIEW=$$view ECO_HANDOFF=$(HANDOFF_SLICE) $(ECO_TOP_ENV) ECO_PIPE_VIEWS=$(HANDOFF_PIPE) \
 			$(ECO_OPENROAD) -log $(HANDOFF_DIR)/logs/slice_$$view.log flow/eco/handoff.tcl || exit 1; \
 	done
 	cat $(ECO_TOP)/6_final.v $(ECO_PIPE)/6_final.v > $(HANDOFF_SLICE)/srh_slice.v
 	cp $(ECO_TOP)/6_final.gds $(HANDOFF_SLICE)/srh_slice.gds
 	cp constraints/srh_slice_func.sdc $(HANDOFF_SLICE)/srh_slice_func.sdc
 	cp constraints/srh_slice_shift.sdc $(HANDOFF_SLICE)/srh_slice_shift.sdc
-	cp $(ECO_PIPE)/6_final.gds $(HANDOFF_PIPE)/srh_pipe.gds
-	cp $(ECO_PIPE)/views/srh_pipe.lef $(ECO_PIPE)/views/srh_pipe.v $(ECO_PIPE)/views/srh_pipe_func.sdc \
-		$(ECO_PIPE)/views/srh_pipe_shift.sdc $(addprefix $(ECO_PIPE)/views/srh_pipe_,SS.lib TT.lib FF.lib) \
-		$(HANDOFF_PIPE)/
-	cp $(ECO_PIPE)/views/srh_pipe.spef $(HANDOFF_PIPE)/srh_pipe.spef
 	{ echo "srh_pipe"; python3 scripts/eco_changes.py $(ECO_PIPE_START)/6_final.odb $(ECO_PIPE)/6_final.odb; \
 	  echo; echo "srh_slice"; python3 scripts/eco_changes.py $(ECO_TOP_START)/6_final.odb $(ECO_TOP)/6_final.odb; \
 	} > $(HANDOFF_DIR)/eco_changes.txt
@@ -270,7 +277,8 @@ handoff-steps:
 handoff-compare: handoff
 	python3 scripts/model_compare.py --top-netlist $(ECO_TOP)/6_final.v --pipe-netlist $(ECO_PIPE)/6_final.v \
 		--pipe-spef $(HANDOFF_PIPE)/srh_pipe.spef --top-spef $(HANDOFF_SLICE)/srh_slice.spef \
-		--slice-lib '$(HANDOFF_SLICE)/srh_slice_{corner}.lib' --liberty-dir $(ECO_KIT)/lib/NLDM \
+		--slice-lib '$(HANDOFF_SLICE)/srh_slice_{corner}.lib' \
+		--slice-early-lib '$(HANDOFF_SLICE)/srh_slice_{corner}_early.lib' --liberty-dir $(ECO_KIT)/lib/NLDM \
 		--out $(HANDOFF_DIR)/model_compare
 
 # Picture of the ECO'd slice for the README

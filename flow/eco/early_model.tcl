@@ -1,0 +1,294 @@
+# Early companion of a write_timing_model library, for hold analysis
+#
+# write_timing_model builds each clock-to-output arc from the latest path to
+# the output only, so a shorter path to the same output is lost, and the model
+# read for hold gives that output too late (optimistic). The early companion
+# is a copy of the late library whose clock-to-output tables are measured
+# instead: for each load on the table's index, set on every output, the
+# earliest arrival at the driver of each output's net, transition by
+# transition, from the clock's edge at its port. The driver's pin, not the
+# port, because OpenSTA gives the wire to a top-level port a delay (14.6 ps
+# on the pipe's hdr_ready, whose wire adds under 1 ps in flat timing) that
+# the late tables carry too. The arrivals are taken without derate, as the
+# writer takes them, so a consumer's derate applies to both libraries alike,
+# and from an ideal clock edge at the port. Both choices put the early table
+# early, by the block's wire to its pin and by the consumer's clock slew at
+# the pin. A consumer reads the copy with read_liberty -min beside the late
+# library.
+#
+# early_arrivals measures, before any input delay of derate_checks, and
+# leaves the session without derates and with the last load on the outputs.
+
+# The index of every clock-to-output delay table in a library text
+proc clock_output_loads {lines} {
+  set loads {}
+  set type ""
+  set table 0
+  foreach line $lines {
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line]} {
+      set table 1
+    } elseif {$table && [regexp {^\s*index_1\("([^"]*)"\);} $line -> index]} {
+      if {$type eq "rising_edge"} {
+        foreach value [split $index ,] {
+          lappend loads [string trim $value]
+        }
+      }
+      set table 0
+    }
+  }
+  return [lsort -unique -real $loads]
+}
+
+proc early_arrivals {lib} {
+  set file [open $lib]
+  set lines [split [read $file] \n]
+  close $file
+  set loads [clock_output_loads $lines]
+  if {[llength $loads] == 0} {
+    error "early_arrivals: $lib has no clock-to-output table"
+  }
+  unset_timing_derate
+  set arrivals [dict create]
+  foreach load $loads {
+    set_load $load [all_outputs]
+    foreach clock [get_clocks *] {
+      set sources [get_property $clock sources]
+      if {[llength $sources] != 1} {
+        error "early_arrivals: clock [get_name $clock] has [llength $sources] source pins"
+      }
+      set related [get_full_name $sources]
+      foreach rf {rise fall} {
+        foreach path_end [find_timing_paths -from $clock -path_delay min -${rf}_to [all_outputs] \
+                            -group_path_count 1000000 -endpoint_path_count 1] {
+          set port [get_full_name [get_property $path_end endpoint]]
+          set driver [lindex [get_property $path_end points] end-1]
+          set driver_pin [get_property $driver pin]
+          if {[get_property $driver_pin direction] ne "output"} {
+            error "early_arrivals: [get_full_name $driver_pin] before $port is no driver"
+          }
+          dict set arrivals $related $port $rf $load [get_property $driver arrival]
+        }
+      }
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    error "early_arrivals: no clocked path reaches an output"
+  }
+  puts "early_arrivals: [llength $loads] loads from [lindex $loads 0] to [lindex $loads end] fF"
+  return $arrivals
+}
+
+proc write_early_model {late early arrivals} {
+  set file [open $late]
+  set lines [split [read $file] \n]
+  close $file
+  set out {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set index {}
+  set measured 0
+  set kept 0
+  set after_late 0
+  set largest 0.0
+  set largest_at ""
+  foreach line $lines {
+    if {[regexp {^library \((\S+)\)(.*)$} $line -> name rest]} {
+      set line "library (${name}_early)$rest"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> name]} {
+      set table [expr {$name eq "cell_rise" ? "rise" : "fall"}]
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]*)"\);} $line -> values]} {
+      set index {}
+      foreach value [split $values ,] {
+        lappend index [string trim $value]
+      }
+    } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+      if {$type eq "rising_edge"} {
+        set late_values [split $values ,]
+        if {[llength $late_values] != [llength $index]} {
+          error "write_early_model: $pin $table has [llength $late_values] values on [llength $index] loads"
+        }
+        set found 1
+        foreach load $index {
+          if {![dict exists $arrivals $related $pin $table $load]} {
+            set found 0
+          }
+        }
+        if {$found} {
+          set early_values {}
+          foreach load $index value $late_values {
+            set arrival [dict get $arrivals $related $pin $table $load]
+            set gap [expr {[string trim $value] - $arrival}]
+            if {$gap < 0.0} {
+              incr after_late
+            }
+            if {$gap > $largest} {
+              set largest $gap
+              set largest_at "$pin $table at $load fF"
+            }
+            lappend early_values [format %.5f $arrival]
+          }
+          set line "$head[join $early_values ,]$tail"
+          incr measured
+        } else {
+          incr kept
+        }
+      }
+      set table ""
+    }
+    lappend out $line
+  }
+  if {$measured == 0} {
+    error "write_early_model: no clock-to-output table of $late matched an output path"
+  }
+  set file [open $early w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts "write_early_model: $early, $measured clock-to-output tables measured, the earliest\
+    [format %.1f $largest] ps before the late table ($largest_at), $kept without a path kept as they are,\
+    $after_late values above the late table's"
+}
+
+# OCV derate in the checks of a write_timing_model library
+#
+# The writer sets the session's derates aside, so its setup and hold checks
+# on the inputs carry none, and a consumer's derate does not reach a check.
+# derate_checks times each input that the library checks, from an input
+# delay of 0 on its related clock, once with the derates of the constraints
+# file sdc and once without, and adds the loss of the input's worst slack
+# (the slack of its port), transition by transition, to that input's setup
+# and hold values. The library is
+# rewritten in place. It leaves the session without derates.
+proc derate_checks {lib sdc} {
+  set file [open $lib]
+  set lines [split [read $file] \n]
+  close $file
+
+  # Inputs with checks, and the clock of each related pin
+  set clock_of [dict create]
+  foreach clock [get_clocks *] {
+    dict set clock_of [get_full_name [get_property $clock sources]] $clock
+  }
+  set checked [dict create]
+  set pin ""
+  set related ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line]} {
+      if {![dict exists $clock_of $related]} {
+        error "derate_checks: $pin is checked against $related, which has no clock"
+      }
+      dict set checked $pin $related
+    }
+  }
+  if {[dict size $checked] == 0} {
+    error "derate_checks: $lib has no setup or hold check"
+  }
+  dict for {pin related} $checked {
+    unset_input_delay [get_ports $pin]
+    set_input_delay 0 -clock [dict get $clock_of $related] [get_ports $pin]
+  }
+
+  # Worst slack of each input, transition and check, with and without derate
+  set derates 0
+  set file [open $sdc]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_timing_derate\M} $line]} {
+      uplevel #0 $line
+      incr derates
+    }
+  }
+  close $file
+  if {$derates == 0} {
+    error "derate_checks: $sdc sets no derate"
+  }
+  set slacks [dict create]
+  foreach pass {derated plain} {
+    if {$pass eq "plain"} {
+      unset_timing_derate
+    }
+    dict for {pin related} $checked {
+      set port [get_ports $pin]
+      foreach rf {rise fall} {
+        foreach delay {max min} {
+          set slack [get_property $port slack_${delay}_$rf]
+          if {[string is double -strict $slack] && abs($slack) < 1e20} {
+            dict set slacks $pin $rf $delay $pass $slack
+          }
+        }
+      }
+    }
+  }
+
+  # The library with each loss added
+  set out {}
+  set pin ""
+  set table ""
+  set type ""
+  set changed 0
+  set kept 0
+  set largest 0.0
+  set largest_at ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> name]} {
+      set table $name
+    } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+      if {$type in {setup_rising hold_rising}} {
+        set delay [expr {$type eq "setup_rising" ? "max" : "min"}]
+        if {[dict exists $slacks $pin $table $delay derated] && [dict exists $slacks $pin $table $delay plain]} {
+          set loss [expr {[dict get $slacks $pin $table $delay plain] - [dict get $slacks $pin $table $delay derated]}]
+          if {$loss < 0.0} {
+            set loss 0.0
+          }
+          set raised {}
+          foreach value [split $values ,] {
+            lappend raised [format %.5f [expr {[string trim $value] + $loss}]]
+          }
+          set line "$head[join $raised ,]$tail"
+          incr changed
+          if {$loss > $largest} {
+            set largest $loss
+            set largest_at "$pin $table $type"
+          }
+        } else {
+          incr kept
+        }
+      }
+      set table ""
+    }
+    lappend out $line
+  }
+  if {$changed == 0} {
+    error "derate_checks: no check of $lib matched a path"
+  }
+  set file [open $lib w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts "derate_checks: $lib, $changed checks raised by the derates of $sdc, largest by\
+    [format %.1f $largest] ps ($largest_at), $kept without a path kept as they are"
+}

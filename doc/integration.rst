@@ -13,26 +13,30 @@ Views
 ``make handoff`` writes the hand-off set into ``build/handoff/`` from the
 ECO'd databases of both levels, with ``SHA256SUMS`` over every file.
 
-================================== ==================================================
-File                               Contents
-================================== ==================================================
-``srh_slice/srh_slice.lef``        Abstract: outline, pins, obstructions on M1 to M9,
-                                   ``VDD`` and ``VSS`` on the M9 straps
-``srh_slice/srh_slice.gds``        Layout with the four pipes inside. The SRAM cells
-                                   are the kit's fakeram abstracts and hold no layout
-``srh_slice/srh_slice.v``          Netlist of the top and of ``srh_pipe``
-``srh_slice/srh_slice_SS.lib``,    Timing models, one corner each, each written in a
-``_TT.lib``, ``_FF.lib``           session with that corner alone, from the
-                                   functional constraints without port drivers
-``srh_slice/srh_slice.spef``       Extracted wires of the top, with the updated rules
-                                   (one model serves every corner)
-``srh_slice/srh_slice_func.sdc``,  Constraints of the functional and scan-shift modes
+======================================== ==================================================
+File                                     Contents
+======================================== ==================================================
+``srh_slice/srh_slice.lef``              Abstract: outline, pins, obstructions on M1 to M9,
+                                         ``VDD`` and ``VSS`` on the M9 straps
+``srh_slice/srh_slice.gds``              Layout with the four pipes inside. The SRAM cells
+                                         are the kit's fakeram abstracts and hold no layout
+``srh_slice/srh_slice.v``                Netlist of the top and of ``srh_pipe``
+``srh_slice/srh_slice_SS.lib``,          Timing models, one corner each, each written in a
+``_TT.lib``, ``_FF.lib``                 session with that corner alone, from the
+                                         functional constraints without port drivers,
+                                         with the OCV derate in the input checks
+``srh_slice/srh_slice_SS_early.lib``,    Early companions of the timing models, for
+``_TT_early.lib``, ``_FF_early.lib``     hold: read each with ``read_liberty -min``
+                                         beside its corner's model (see Timing models)
+``srh_slice/srh_slice.spef``             Extracted wires of the top, with the updated rules
+                                         (one model serves every corner)
+``srh_slice/srh_slice_func.sdc``,        Constraints of the functional and scan-shift modes
 ``_shift.sdc``
-``srh_pipe/``                      The pipe's GDS, abstract, timing models, netlist,
-                                   SPEF (for each of its four instances, ``u_pipe0``
-                                   to ``u_pipe3``) and SDCs
-``eco_changes.txt``                Cells that the kit-update ECO changed at each level
-================================== ==================================================
+``srh_pipe/``                            The pipe's GDS, abstract, timing models and their
+                                         early companions, netlist, SPEF (for each of its
+                                         four instances, ``u_pipe0`` to ``u_pipe3``) and SDCs
+``eco_changes.txt``                      Cells that the kit-update ECO changed at each level
+======================================== ==================================================
 
 The SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
 sets each port budget against the mean clock arrival at the registers of

@@ -1,23 +1,12 @@
-# Early companion of a write_timing_model library, for hold analysis
-#
-# write_timing_model builds each clock-to-output arc from the latest path to
-# the output only, so a shorter path to the same output is lost, and the model
-# read for hold gives that output too late (optimistic). The early companion
-# is a copy of the late library whose clock-to-output tables are measured
-# instead: for each load on the table's index, set on every output, the
-# earliest arrival at the driver of each output's net, transition by
-# transition, from the clock's edge at its port. The driver's pin, not the
-# port, because OpenSTA gives the wire to a top-level port a delay (14.6 ps
-# on the pipe's hdr_ready, whose wire adds under 1 ps in flat timing) that
-# the late tables carry too. The arrivals are taken without derate, as the
-# writer takes them, so a consumer's derate applies to both libraries alike,
-# and from an ideal clock edge at the port. Both choices put the early table
-# early, by the block's wire to its pin and by the consumer's clock slew at
-# the pin. A consumer reads the copy with read_liberty -min beside the late
-# library.
-#
-# early_arrivals measures, before any input delay of derate_checks, and
-# leaves the session without derates and with the last load on the outputs.
+# Early companions and derated checks for write_timing_model libraries
+
+# The writer builds each clock-to-output arc from the latest path alone, so a
+# model read for hold gives a short path's output too late. The early copy
+# takes its clock-to-output tables from the earliest arrival at each output's
+# driver, measured at every load of the table's index, without derate and
+# from an ideal clock edge, so it errs early. We measure at the driver
+# because OpenSTA gives the wire to a top-level port a delay (14.6 ps on the
+# pipe's hdr_ready) that flat timing does not see.
 
 # The index of every clock-to-output delay table in a library text
 proc clock_output_loads {lines} {
@@ -164,16 +153,10 @@ proc write_early_model {late early arrivals} {
     $after_late values above the late table's"
 }
 
-# OCV derate in the checks of a write_timing_model library
-#
-# The writer sets the session's derates aside, so its setup and hold checks
-# on the inputs carry none, and a consumer's derate does not reach a check.
-# derate_checks times each input that the library checks, from an input
-# delay of 0 on its related clock, once with the derates of the constraints
-# file sdc and once without, and adds the loss of the input's worst slack
-# (the slack of its port), transition by transition, to that input's setup
-# and hold values. The library is
-# rewritten in place. It leaves the session without derates.
+# The writer sets the derates aside, and a consumer's derate never reaches a
+# check. Each input's setup and hold are raised by the loss of its port's
+# worst slack, from an input delay of 0, once the constraints' derates are
+# applied. The library is rewritten in place.
 proc derate_checks {lib sdc} {
   set file [open $lib]
   set lines [split [read $file] \n]

@@ -1,8 +1,5 @@
 # srh_slice hand-off views of the ECO'd database under the updated kit, one
-# kind or one corner a session (ECO_VIEW: lef, extract, or SS, TT, FF). A
-# corner's session reads the pipe's hand-off models (ECO_PIPE_VIEWS), the
-# early one for the earliest paths, and writes the slice's late model with
-# derated checks and its early companion.
+# kind or one corner a session (ECO_VIEW: lef, extract, or SS, TT, FF)
 
 set handoff_view $::env(ECO_VIEW)
 set handoff $::env(ECO_HANDOFF)
@@ -27,6 +24,8 @@ if {$handoff_view eq "extract"} {
 setup_level
 set ::clock_tree_built 1
 source flow/eco/early_model.tcl
+
+# The pipe's hand-off models, the early one for the earliest paths
 read_liberty -corner $handoff_view -min $views/srh_pipe_${handoff_view}_early.lib
 
 # The functional SDC less its port drivers, because write_timing_model counts a
@@ -50,6 +49,8 @@ read_sdc $model_sdc
 set late $handoff/${design}_$handoff_view.lib
 write_timing_model -library_name ${design}_$handoff_view -cell_name $design $late
 puts "handoff: $late"
+
+# Early companion and derated checks
 set arrivals [early_arrivals $late]
 derate_checks $late $model_sdc
 write_early_model $late $handoff/${design}_${handoff_view}_early.lib $arrivals

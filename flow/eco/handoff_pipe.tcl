@@ -1,7 +1,4 @@
-# srh_pipe hand-off timing models under the updated kit, one corner a session
-# (ECO_VIEW: SS, TT or FF), in the session of the pipe's views (the same
-# database, wires and constraints): the views' model with the functional
-# constraints' derate in its checks, and its early companion
+# srh_pipe hand-off timing models, one corner a session (ECO_VIEW: SS, TT or FF)
 
 set view $::env(ECO_VIEW)
 set handoff $::env(ECO_HANDOFF)

@@ -98,6 +98,10 @@ proc report_balance {what means target srams} {
 # up what the latest leaf needs, and each leaf and SRAM chain then takes the
 # rest, in whole buffers of clock_delay_estimate; a second pass corrects each
 # chain by what the first left.
+#
+# The incremental routes here only give the balance its wires, so they may
+# leave some overflow (GRT-0116 stopped a run after 3 of 6 buffers were
+# taken). The repair step routes every net again and stops on any overflow.
 proc rebalance_on_routes {} {
   global block clock_delay_estimate
   set step $clock_delay_estimate
@@ -155,7 +159,7 @@ proc rebalance_on_routes {} {
     }
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 
   lassign [clock_balance $sram_pins] means flop_mean target sram_values
   report_balance "after the first pass" $means $target $sram_values
@@ -182,7 +186,7 @@ proc rebalance_on_routes {} {
     $input connect $upper
     incr moved
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   if {$moved} {
     lassign [clock_balance $sram_pins] means flop_mean target sram_values
   }
@@ -199,7 +203,7 @@ proc rebalance_on_routes {} {
     }
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   lassign [clock_balance $sram_pins] means flop_mean target sram_values
   report_balance "rebalanced" $means $target $sram_values
 }

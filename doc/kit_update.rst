@@ -143,10 +143,10 @@ The ECO
 
 Both levels were moved to the updated kit by the scripted ECO of
 ``flow/eco`` ("srh_pipe: kit-update ECO" and "srh_slice: kit-update ECO"
-in ``runs/``, and "Release run"). In the release run the pipe changed 1 of
+in ``runs/``, and "Release run of 1906260"). In the release run the pipe changed 1 of
 27,322 cells (0.00%) and the slice 35 of 25,105 (0.14%), with no barred
 cell left, and outlines, pins, pin order and SRAM places unchanged. Flat,
 with the updated kit's Liberty and extraction, the ECO'd slice meets setup
 (+21.7 ps at SS) and hold (+10.0 ps at FF) in both modes, with 549.6 ps of
 insertion and 84.6 ps of skew. Its sign-off missed slew at two pins of a
-net that the ECO's hold repair had made ("Release run", ECO of the slice).
+net that the ECO's hold repair had made ("Release run of 1906260", ECO of the slice).

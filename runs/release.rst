@@ -1,5 +1,51 @@
-Release run
-===========
+Release runs
+============
+
+Release run of 251a29e
+----------------------
+
+``make signoff`` (``scripts/signoff.sh``) on a clean checkout of commit
+8496680 with an empty ``build/``, 15 cores, 2026-12-26, begun at 18:27
+UTC. At 20:05, while the pipe's sign-off was running and before any other
+sign-off step had started, the checkout was moved to commit 8d909d9, which
+adds the hand-off's early models and derated checks (``flow/eco``,
+``scripts/model_compare.*``) and changes no file that an earlier step
+reads.
+
+The top's layout stopped in global routing after 1,453 s:
+
+.. code-block:: text
+
+   clock: on routed wires, leaves 16.1 to 55.0 ps and SRAMs 28.5 to 65.3 ps from the pipes' registers at 493.9 ps
+   clock: 3 of 6 buffers taken from the registers' chain
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+From the same inputs as the first release run, the CTS step's detailed
+placement mirrored 8,082 cells instead of 8,079, and on routed wires the
+leaves then stood about 20 ps earlier, so the clock balance took 3 buffers from
+the registers' chain where the first run took 4. One of the balance's
+incremental global routes ended with overflow. Those routes only give the
+balance its wires, because the repair step routes every net again and
+stops on any overflow, so commit 251a29e lets them end with overflow
+(``GRT-0115`` as a warning). The checkout was moved to 251a29e, and
+``make top-gds`` on the same build rebuilt the top from that step: the
+balance step ended with two GRT-0115 warnings, the repair step's full
+route had no overflow, and the top reached GDS.
+
+The first ``make signoff`` went on with the pipe's steps and ended ``not
+signed off: top_layout top_signoff checks eco_top eco_top_signoff
+eco_checks handoff``, with ``SIGNOFF PASS srh_pipe: 28 passed`` and
+``SIGNOFF PASS srh_pipe_eco: 29 passed``, both recorded. The pipe ECO
+changed 1 of 27,322 cells, as in the first release run; its sign-off gave
+setup +21.0 ps and hold +5.2 ps. ``signoff run --release`` on
+``srh_pipe``: ``SIGNOFF PASS srh_pipe: 29 passed``.
+
+``make signoff`` was started again at 22:29 on the same build and
+checkout, so the stamps kept the pipe, its ECO and the top's layout, and
+the sign-offs, checks, the top's ECO and the hand-off ran.
+
+Release run of 1906260
+----------------------
 
 ``make signoff`` (``scripts/signoff.sh``) on a clean checkout with an
 empty ``build/``, 15 cores, 2026-12-26. The run began at 11:02 UTC on
@@ -12,7 +58,7 @@ passed slack and electrical). No flow stage reads ``signoff/pending``, so
 every stage and every sign-off of the run saw the files of 1906260.
 
 Steps and times
----------------
+~~~~~~~~~~~~~~~
 
 ================= ======= ==================================================================
 Step              Time    Result
@@ -42,7 +88,7 @@ The step-order defect is fixed in ``scripts/signoff.sh`` at commit
 failed step.
 
 Figures
--------
+~~~~~~~
 
 From ``build/signoff/*/report.json`` and ``build/checks/logs`` of the run.
 
@@ -78,7 +124,7 @@ recorded run, each with its own ``--out``: ``SIGNOFF PASS srh_pipe: 29
 passed`` and ``SIGNOFF PASS srh_pipe_eco: 30 passed``.
 
 ECO of the slice
-----------------
+~~~~~~~~~~~~~~~~
 
 35 of 25,105 cells changed (0.14%): 28 pipe-input buffers, 4 hold cells,
 3 Vt swaps. The sign-off's electrical check found two pins over the 320
@@ -122,7 +168,7 @@ slice's recorded sign-off: ``SIGNOFF PASS srh_slice: 30 passed``.
 failed.
 
 The ECO's repair change, on a scratch copy
-------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Commit 83150df adds a second ``repair_design`` to the ECO's repair, on
 placement estimates of every net and with the flows' 30% margin. With

@@ -13,10 +13,18 @@ register-ring node that writes every table.
 
 ![The slice after the kit-update ECO: the pipes as blocks in a row, the SRAM columns at the west edge, the north band above](doc/images/srh_slice_eco.png)
 
-The design is **not signed off**. Release 1.0 was run: `make signoff` on a
-clean checkout of commit 1906260 with an empty `build/` ("Release run" in
-`runs/`) built both levels, both kit-update ECOs, all four sign-offs, the
-own checks and the hand-off, and gave:
+The design is **not signed off**. A second release run is under way:
+`make signoff` on a clean checkout of commit 8496680 with an empty
+`build/` stopped in the top's global routing ("Release run of 251a29e" in
+`runs/release.rst`). After the fix at commit 251a29e the top was rebuilt
+with `make top-gds` and `make signoff` was started again on the same
+build. At this commit that run had given `SIGNOFF PASS srh_pipe` (28
+passed, recorded; `--release` 29 passed) and `SIGNOFF PASS srh_pipe_eco`
+(29 passed, recorded; 1 of 27,322 cells changed), and its top steps were
+still running. Every figure below is from the first release run, of
+commit 1906260 with an empty `build/` ("Release run of 1906260"), which
+built both levels, both kit-update ECOs, all four sign-offs, the own
+checks and the hand-off, and gave:
 
 | Level | Sign-off (recorded) | `signoff run --release` |
 |---|---|---|
@@ -37,7 +45,8 @@ the model comparison (`model_compare`), which stays open. The run began
 on commit 9d0c789 and its checkout was moved to 1906260, which changes
 only `signoff/pending`, before any sign-off step started. The RTL is
 frozen at commit e3add07. CI (`make ci`) passed, 10 of 10, on a fresh
-clone of commit 8ada098; later commits change only documents.
+clone of commit 8496680; the later commits change the hand-off scripts,
+the top's clock balance and documents, which CI does not run.
 
 ## Targets and results
 
@@ -75,7 +84,7 @@ its ECO'd databases.
 The frozen levels in the same run: pipe setup +33.0 ps, hold +2.2 ps;
 slice setup +38.4 ps, hold +5.6 ps, IR 1.52%; flat setup +38.4 ps at SS
 and hold +5.6 ps at FF, insertion 533.2 ps, skew 82.4 ps, list return and
-requests at M4 x 1.12 +142.5 ps ("Release run").
+requests at M4 x 1.12 +142.5 ps ("Release run of 1906260").
 
 ## State
 
@@ -85,7 +94,7 @@ Closed:
   uncertainty on the arbiter's request registers in the flow SDC (the
   pipe's model gives only a late clock-to-output): `SIGNOFF PASS
   srh_slice` (29 passed, recorded), flat setup +38.4 ps at SS and hold
-  +5.6 ps at FF, insertion 533.2 ps and skew 82.4 ps ("Release run").
+  +5.6 ps at FF, insertion 533.2 ps and skew 82.4 ps ("Release run of 1906260").
 - The pipe, on its 83.808 x 133.38 um outline at 52.8% utilization, with
   its hold ECO in the chain: `SIGNOFF PASS srh_pipe` (28 passed,
   recorded, release run: setup +33.0 ps, hold +2.2 ps), and `SIGNOFF PASS
@@ -106,7 +115,7 @@ Closed:
   handoff-compare`), described in the integration notes.
 - Every own check of both the frozen and the ECO'd levels in the release
   run, with the fail-once tests of the kit script and of the ECO checks
-  (one of those after the run, on its build, as "Release run" says).
+  (one of those after the run, on its build, as "Release run of 1906260" says).
 - The pipe's two surviving mutants, proven equivalent under the
   interface's rules (`tests/formal`, `make checks-formal`). The top's one
   survivor (`u_ring.engine_rst_n` stuck at 1, so a commit strobe escapes
@@ -122,27 +131,37 @@ Closed:
   runs, and the own checks with their fail-once tests.
 
 Open (rows of `signoff/pending`, or listed here):
-- `srh_slice_eco`, slew (pending row): 443.7 ps at `place8768/A` and
-  438.6 ps at `hold22726/Y` against 320 ps, in the release run. The ECO's
-  hold repair put an HB4xp67 at the driver end of 62 um of a request net
-  (17.9 fF extracted), and the repair session saw no wire on that new net,
+- `srh_slice_eco`, slew: 443.7 ps at `place8768/A` and 438.6 ps at
+  `hold22726/Y` against 320 ps, in the first release run. The ECO's hold
+  repair put an HB4xp67 at the driver end of 62 um of a request net (17.9
+  fF extracted), and the repair session saw no wire on that new net,
   because only the start database's nets carry extracted parasitics. The
   ECO (`flow/eco/repair.tcl`) now estimates every net from the placement
   after its repairs and runs `repair_design` again with the flows' 30%
-  estimate margin (commit 83150df). Tried on a scratch copy of the release
-  run's build, not recorded: `SIGNOFF PASS srh_slice_eco` (30 passed; the
-  copy has no lock to compare), 40 of 25,105 cells changed, worst slew
-  134.5 ps, flat setup +20.7 ps and hold +10.0 ps ("Release run", last
-  section). A new release run is needed: the change reruns both ECOs.
-- The hand-off model of the slice is optimistic against flat timing in 17
-  places (`model_compare`): hold at FF on every interface (up to 95.0 ps
-  on `hdrN_ready`, 36.1 ps on `rwN`) and setup on the ring inputs (36.2
-  ps). `write_timing_model` keeps one clock-to-output arc a pin, from the
-  late path, and writes checks without the OCV derate. The integration
-  notes tell the chip to time the slice flat.
-- Release 1.0 is therefore not signed off: `make signoff` of the release
-  commit failed three steps (above), and `signoff run --release` of
-  `srh_slice_eco` was not run.
+  estimate margin (commit 83150df). Tried on a scratch copy of the first
+  release run's build, not recorded: `SIGNOFF PASS srh_slice_eco` (30
+  passed; the copy has no lock to compare), 40 of 25,105 cells changed,
+  worst slew 134.5 ps. Its pending row was removed at 8496680, and the
+  second release run decides.
+- The hand-off model of the slice was optimistic against flat timing in 17
+  places in the first release run (`model_compare`): hold at FF on every
+  interface (up to 95.0 ps on `hdrN_ready`, 36.1 ps on `rwN`) and setup on
+  the ring inputs (36.2 ps). `write_timing_model` keeps one clock-to-output
+  arc a pin, from the late path, and writes checks without the OCV derate.
+  The hand-off now adds the derate to the input checks and writes an early
+  companion of each model, measured by STA (commit 499cc79). On a scratch
+  copy of the first release run's build, not recorded, the comparison then
+  missed only on the reset inputs, whose `set_max_delay` bounds the model
+  turns into setup arcs against the clock period (3066.8 ps optimistic on
+  `ring_rst_n`). The second release run's hand-off decides.
+- The top's flow does not repeat exactly. From the same inputs, the second
+  release run's CTS step mirrored 8,082 cells where the first mirrored
+  8,079, and the clock balance then took a different number of buffers.
+  That difference stopped the second run in global routing. With commit
+  251a29e the same database routed, but two top runs can still differ
+  slightly.
+- Release 1.0 is therefore not signed off: the first release run failed
+  three steps (above), and the second had not finished at this commit.
 - Cells: 134,429 against about 108,000. Delay cells for hold are most of
   the excess (3,869 in each pipe and 4,137 in the top) with the top's
   port buffers.

@@ -81,12 +81,13 @@ and 2.2% in the top. Each level's share was judged with feed points on a
 ====== ========= ========= ================
 Rail   Pipe      Top       Left to the chip
 ====== ========= ========= ================
-VDD    0.23%     0.66%     1.61%
+VDD    0.23%     0.59%     1.68%
 VSS    0.26%     1.52%     0.72%
 ====== ========= ========= ================
 
-The drops are the static figures of both ECO sign-offs in the release
-run of commit 1906260, at the rail's worst point, of the 0.7 V supply.
+The drops are the static figures of both ECO sign-offs in the second
+release run (commit 251a29e), at the rail's worst point, of the 0.7 V
+supply.
 
 A chip grid that feeds the straps less densely than that lattice must take
 its own drop out of what is left.
@@ -98,13 +99,13 @@ Clocks and resets
 other. The chip's clock controller drives the 100 MHz shift clock on
 ``clk`` and ``ring_clk`` in scan shift, so the slice has no clock mux.
 With the updated kit's wires, flat at SS (``make eco-checks`` in the
-release run of commit 1906260):
+second release run, commit 251a29e):
 
 ============ ================ ========= =================
 Clock        Insertion (late) Skew      Limit
 ============ ================ ========= =================
-``clk``      549.6 ps         84.6 ps   595 ps and 100 ps
-``ring_clk`` 118.4 ps         12.0 ps
+``clk``      534.1 ps         68.1 ps   595 ps and 100 ps
+``ring_clk`` 120.1 ps         13.8 ps
 ============ ================ ========= =================
 
 Insertion counts from the ``clk`` pin to every flop and SRAM clock pin of
@@ -144,50 +145,70 @@ In shift mode every port has 3000 ps each way of the 10 ns shift cycle.
 Timing models
 -------------
 
-The models are OpenSTA's ``write_timing_model`` of the routed slice, so
-they carry what that writer keeps. We timed every port both ways, through
-the model in a one-instance wrapper and flat with both netlists and both
-SPEFs, with the same SDC (``make handoff-compare``,
-``scripts/model_compare.py``). Differences are model minus flat, and a
-positive slack difference means the model is optimistic:
+Each corner has two Liberty models of the slice, written from the routed
+slice with its extracted wires and the pipes' own hand-off models inside
+(``flow/eco/handoff.tcl`` and ``flow/eco/early_model.tcl``):
 
-=============== ============== ============== =======================
-Interface       Setup at SS    Hold at FF     Largest hold difference
-=============== ============== ============== =======================
-``hdrN`` inputs -18.4 to -20.3 +27.1 to +28.2 ``hdr2_data[657]``
-``hdrN_ready``  -32.1 to -34.4 +93.6 to +95.0 ``hdr1_ready``
-``rwN`` outputs -18.8 to -20.9 +34.6 to +36.1 ``rw1_strip[11]``
-``ring_in_*``   +36.2          +8.3           ``ring_in_frame[94]``
-``ring_out_*``  -6.2           +12.7          ``ring_out_frame[78]``
-``scan_in``     false path     +34.9          ``scan_in[31]``
-``scan_out``    -13.6          +26.4          ``scan_out[27]``
-=============== ============== ============== =======================
+* ``srh_slice_<corner>.lib`` is OpenSTA's ``write_timing_model``, with the
+  5% OCV derate of the functional SDC added to the input checks. The
+  writer sets derates aside, so we time each input from an input delay of
+  0 with and without them and add the loss of the port's worst slack to
+  its setup and hold. That added up to 38.0 ps of setup at SS
+  (``ring_in_frame[78]``).
+* ``srh_slice_<corner>_early.lib`` is its early companion, for hold. The
+  writer keeps one clock-to-output arc a pin, taken from the latest path,
+  so a shorter path to the same output is lost. Inside the pipe the
+  shortest path to ``hdrN_ready`` passes two gates and the longest six, and
+  the early table of ``hdr2_ready`` lies up to 206.1 ps below the late one
+  at SS. The companion's clock-to-output tables are the earliest
+  arrival at the driver of each output's net, measured at every load of
+  the table's index without derate and from an ideal clock edge. In
+  OpenSTA, read it after the model with ``read_liberty -min``. Other tools
+  take it as the corner's early library.
 
-Setup figures compare the worst slack of each interface in the model
-with the flat one, hold figures give the largest difference at one port,
-both in ps, from ``make handoff-compare`` in the release run of commit
-1906260. The comparison fails its own 10 ps
-bound on the optimistic side in 17 places, and those are listed as open.
+The pipe's models in ``srh_pipe/`` are made the same way, and the slice's
+are written with them.
 
-The model differs from flat timing in these ways, which the chip must
-allow for:
+We timed every port both ways, through the models in a one-instance
+wrapper and flat with both netlists and both SPEFs, with the same SDC
+(``make handoff-compare``, ``scripts/model_compare.py``). The table gives
+the difference between the interface's worst slack through the model and
+flat, in ps. A positive difference means the model is optimistic:
 
-* Setup and hold checks on the inputs are scalar, written at an ideal
+=============== ============== ==============
+Interface       Setup at SS    Hold at FF
+=============== ============== ==============
+``hdrN`` inputs -57.7 to -59.0 +5.5 to +5.9
+``hdrN_ready``  -33.3 to -34.3 -1.8 to -3.2
+``rwN`` outputs -19.8 to -20.7 -6.5 to -9.5
+``ring_in_*``   -1.8           +0.6
+``ring_out_*``  -6.2           -2.0
+``scan_in``     false path     +1.0
+``scan_out``    -13.7          -2.3
+=============== ============== ==============
+
+These are from ``make handoff-compare`` in the second release run (commit
+251a29e). Port by port, no input or output is optimistic by more than the
+comparison's 10 ps, except the two resets. Their bounds are
+``set_max_delay -ignore_clock_latency`` to the synchronizers' first stage,
+which no Liberty model carries, so the model times them as setup arcs
+against their clock's period (3067.9 ps optimistic on ``ring_rst_n``).
+The chip must keep the 1000 ps bound from each reset pin in its own SDC.
+That one miss keeps the comparison open.
+
+The models differ from flat timing in these other ways:
+
+* Setup and hold checks on the inputs are scalar and written at an ideal
   input slew, so they hold only for a fast edge at the pin. With a BUFx4
   driving the pin and 10 fF on each output, flat timing sees 15.4 to
-  82.0 ps of input slew, and the figures above include that difference.
-* Clock to output is one arc a pin, taken from the late path, with the
-  early path derived from it. Output hold at the chip's registers reads
-  optimistic by up to 95.0 ps (``hdrN_ready``) and 36.1 ps (``rwN``), so
-  time hold at the slice's outputs flat, with the netlist and both SPEFs.
-* The checks are written without the 5% OCV derate of the flat timing,
-  which leaves the model optimistic where a check's own delay is long:
-  the ring inputs' setup by up to 36.2 ps.
-* The reset bounds (``set_max_delay -ignore_clock_latency``) become
-  ordinary setup arcs against the clock period.
+  77.0 ps of input slew at SS, and the figures above include that
+  difference.
+* Late clock-to-output arcs are pessimistic by up to 34.3 ps
+  (``hdrN_ready`` at SS), partly because OpenSTA gives the wire to a
+  block's output port a delay that flat timing does not see (14.6 ps on
+  the pipe's ``hdr_ready`` at FF). The early tables are measured at the
+  driver instead, so they err early.
 * Clock-to-output tables follow the load from 2.88 to 184.32 fF.
-
-For sign-off at the chip, time the slice flat.
 
 Test
 ----
@@ -213,13 +234,12 @@ and SRAM placement unchanged:
 Level      Cells at start Added Removed Resized Moved Changed
 ========== ============== ===== ======= ======= ===== ===========
 srh_pipe   27,322         1     0       0       0     0.00%
-srh_slice  25,105         32    0       3       0     0.14%
+srh_slice  24,950         39    0       0       0     0.16%
 ========== ============== ===== ======= ======= ===== ===========
 
 Cells are counted without fill, taps included, against the level's routed
 database at the start of the ECO (``eco_changes.txt``), under the 8% that
 the kit update allows.
 
-No barred cell is left in either level. The slice of these views misses
-the 320 ps slew limit at two pins inside the top, on one request net from
-pipe 3 (443.7 ps at SS), and is not signed off; no port is affected.
+No barred cell is left in either level, and the slice of these views
+passes its sign-off (``SIGNOFF PASS srh_slice_eco``).

@@ -143,10 +143,16 @@ The ECO
 
 Both levels were moved to the updated kit by the scripted ECO of
 ``flow/eco`` ("srh_pipe: kit-update ECO" and "srh_slice: kit-update ECO"
-in ``runs/``, and "Release run of 1906260"). In the release run the pipe changed 1 of
-27,322 cells (0.00%) and the slice 35 of 25,105 (0.14%), with no barred
-cell left, and outlines, pins, pin order and SRAM places unchanged. Flat,
-with the updated kit's Liberty and extraction, the ECO'd slice meets setup
-(+21.7 ps at SS) and hold (+10.0 ps at FF) in both modes, with 549.6 ps of
-insertion and 84.6 ps of skew. Its sign-off missed slew at two pins of a
-net that the ECO's hold repair had made ("Release run of 1906260", ECO of the slice).
+in ``runs/``, and "Release run of 251a29e"). In the second release run
+the pipe changed 1 of 27,322 cells (0.00%) and the slice 39 of 24,950
+(0.16%), all added, with no barred cell left, and outlines, pins, pin
+order and SRAM places unchanged. Flat, with the updated kit's Liberty and
+extraction, the ECO'd slice meets setup (+23.5 ps at SS) and hold (+10.0
+ps at FF) in both modes, with 534.1 ps of insertion and 68.1 ps of skew.
+Its sign-off passed (``SIGNOFF PASS srh_slice_eco``, 30 passed), with
+setup +23.9 ps, hold +13.2 ps and a worst slew of 135.6 ps against 150 ps.
+In the first release run the slice's ECO sign-off had missed slew
+at two pins of a net that the ECO's hold repair had made ("Release run of
+1906260", ECO of the slice). The ECO now estimates every net from the
+placement after its repairs and runs ``repair_design`` again with a 30%
+margin.

@@ -42,7 +42,90 @@ setup +21.0 ps and hold +5.2 ps. ``signoff run --release`` on
 
 ``make signoff`` was started again at 22:29 on the same build and
 checkout, so the stamps kept the pipe, its ECO and the top's layout, and
-the sign-offs, checks, the top's ECO and the hand-off ran.
+the sign-offs, checks, the top's ECO and the hand-off ran. It ended ``not
+signed off: top_signoff handoff``.
+
+Steps of the second ``make signoff``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ======= ==================================================================
+Step              Time    Result
+================= ======= ==================================================================
+pipe_layout       4 s     ok: stamps unchanged
+pipe_signoff      1586 s  ``SIGNOFF PASS srh_pipe: 28 passed``, recorded
+top_layout        4 s     ok: stamps unchanged since ``make top-gds``
+eco_pipe          26 s    ok: stamps unchanged
+top_signoff       4031 s  ``SIGNOFF FAIL srh_slice (not signed off): 28 passed; failed:
+                          electrical``, recorded
+checks            3030 s  ok: every own check of the frozen levels passed
+eco_top           3486 s  ok: 39 of 24,950 cells added (0.16%), no barred cell, SRAMs in place
+eco_pipe_signoff  2095 s  ``SIGNOFF PASS srh_pipe_eco: 29 passed``, recorded
+eco_top_signoff   3827 s  ``SIGNOFF PASS srh_slice_eco: 30 passed``, recorded
+eco_checks        1894 s  ok: every own check of the ECO'd levels and the 4 fail-once tests
+handoff           799 s   FAIL: the views were written; ``model_compare`` missed on the
+                          two reset inputs only
+================= ======= ==================================================================
+
+The frozen slice's sign-off failed on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 598 s
+           fail slew/func/SS: 1 pins over; worst u_pipe1/lst_list[284] 0.1611 ns (at most 0.15)
+
+The limit is the pipe model's ``max_transition`` on its inputs. The top's
+flow repairs slew on global-route estimates with a 30% margin and does no
+repair on extracted wires, and this top's list-return net into pipe 1
+came out slower than the first release run's. Setup +49.6 ps, hold +8.2
+ps, IR drop 1.52% and every other check passed. The kit-update ECO, which
+repairs slew on extracted wires, added 35 buffers and 4 hold cells, and
+the ECO'd slice passes electrical.
+
+Own checks
+~~~~~~~~~~
+
+=============================== ============================== ==============================
+Check                           Frozen levels                  ECO'd levels, updated kit
+=============================== ============================== ==============================
+Flat timing                     setup +50.0 ps at SS, hold     setup +23.5 ps at SS, hold
+                                +8.2 ps at FF                  +10.0 ps at FF
+List return, flat               +202.8 ps SS, +56.2 ps FF      +176.9 ps SS, +56.8 ps FF
+Requests, flat                  +360.7 ps SS, +54.3 ps FF      +338.2 ps SS, +60.7 ps FF
+Segment select, flat            +235.2 ps SS, +11.2 ps FF      +216.8 ps SS, +11.4 ps FF
+Flat clock tree, SS             insertion 518.8 ps, skew       insertion 534.1 ps, skew
+                                66.5 ps                        68.1 ps
+List return and requests,       +131.2 ps                      not run on the ECO'd levels
+M4 x 1.12
+Scan flush                      35 chains, 32,859 flops        35 chains, 32,859 flops
+SLVT share                      pipe 1.31%, top 5.37%, slice   pipe 1.31%, top 5.36%, slice
+                                2.00%                          1.99%
+Reset, floorplans               pass                           pass
+=============================== ============================== ==============================
+
+Setup figures are the worst slack at SS and hold at FF, over both modes.
+
+Hand-off
+~~~~~~~~
+
+The models were written with their early companions and derated checks.
+``model_compare`` found every port within its 10 ps bound except the two
+resets:
+
+.. code-block:: text
+
+   FAIL func SS resets input setup: model optimistic on 2 ports, by up to 3067.9 ps at ring_rst_n
+   model_compare: FAIL, 1 miss
+
+The first release run's models had missed in 17 places. The figures by
+interface are in the integration notes.
+
+Release sign-offs
+~~~~~~~~~~~~~~~~~
+
+``signoff run --release``, each with its own ``--out`` in the same
+checkout: ``SIGNOFF PASS srh_pipe: 29 passed``, ``SIGNOFF PASS
+srh_pipe_eco: 30 passed``, and ``srh_slice_eco`` was still running at this commit. ``srh_slice`` was not
+given a release run, because its sign-off failed.
 
 Release run of 1906260
 ----------------------

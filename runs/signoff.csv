@@ -38,34 +38,34 @@ srh_slice,bench_hdr_per_kcycle,1000
 srh_slice,bench_latency_cycles,9
 srh_slice,bench_workload_end_ns,7343
 srh_slice,bench_workload_start_ns,5343
-srh_slice,cell_area_um2,2946.03
+srh_slice,cell_area_um2,2931.78
 srh_slice,core_area_um2,73672.2
 srh_slice,die_area_um2,76282.6
 srh_slice,excepted_endpoints,371
 srh_slice,exceptions,33
-srh_slice,hold_slack_ns,0.005608
+srh_slice,hold_slack_ns,0.008184
 srh_slice,max_delays_ns,1
 srh_slice,period_ns,1
-srh_slice,power_mw,130.163
-srh_slice,setup_slack_ns,0.038383
+srh_slice,power_mw,129.877
+srh_slice,setup_slack_ns,0.049586
 srh_slice,synth_cells,6875
 srh_slice,timed_endpoints,24217
-srh_slice,wire_length_um,520967
+srh_slice,wire_length_um,520287
 srh_slice_eco,bench_encap_per_kcycle,1000
 srh_slice_eco,bench_hdr_per_kcycle,1000
 srh_slice_eco,bench_latency_cycles,9
 srh_slice_eco,bench_workload_end_ns,7343
 srh_slice_eco,bench_workload_start_ns,5343
-srh_slice_eco,cell_area_um2,2949.3
+srh_slice_eco,cell_area_um2,2936.4
 srh_slice_eco,core_area_um2,73672.2
 srh_slice_eco,die_area_um2,76282.6
 srh_slice_eco,excepted_endpoints,371
 srh_slice_eco,exceptions,33
-srh_slice_eco,hold_slack_ns,0.012241
+srh_slice_eco,hold_slack_ns,0.013168
 srh_slice_eco,max_delays_ns,1
 srh_slice_eco,period_ns,1
-srh_slice_eco,power_mw,130.821
-srh_slice_eco,setup_slack_ns,0.021693
+srh_slice_eco,power_mw,130.531
+srh_slice_eco,setup_slack_ns,0.023934
 srh_slice_eco,synth_cells,6875
 srh_slice_eco,timed_endpoints,24217
-srh_slice_eco,wire_length_um,520605
+srh_slice_eco,wire_length_um,519959

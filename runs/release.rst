@@ -124,7 +124,7 @@ Release sign-offs
 
 ``signoff run --release``, each with its own ``--out`` in the same
 checkout: ``SIGNOFF PASS srh_pipe: 29 passed``, ``SIGNOFF PASS
-srh_pipe_eco: 30 passed``, and ``srh_slice_eco`` was still running at this commit. ``srh_slice`` was not
+srh_pipe_eco: 30 passed``, and ``SIGNOFF PASS srh_slice_eco: 31 passed``. ``srh_slice`` was not
 given a release run, because its sign-off failed.
 
 Release run of 1906260

@@ -27,7 +27,7 @@ kept the pipe and its ECO by their stamps ("Release run of 251a29e" in
 | `srh_pipe` | `SIGNOFF PASS srh_pipe` (28 passed) | `SIGNOFF PASS srh_pipe` (29 passed) |
 | `srh_slice` | `SIGNOFF FAIL srh_slice` (28 passed; failed: electrical) | not run, since its sign-off failed |
 | `srh_pipe_eco` | `SIGNOFF PASS srh_pipe_eco` (29 passed) | `SIGNOFF PASS srh_pipe_eco` (30 passed) |
-| `srh_slice_eco` | `SIGNOFF PASS srh_slice_eco` (30 passed) | running at this commit |
+| `srh_slice_eco` | `SIGNOFF PASS srh_slice_eco` (30 passed) | `SIGNOFF PASS srh_slice_eco` (31 passed) |
 
 The second `make signoff` ended with `not signed off: top_signoff
 handoff`. The frozen top misses the pipe pin's 150 ps slew limit at one

@@ -38,7 +38,7 @@ only, whose `set_max_delay` bounds no Liberty model carries. Every own
 check of both the frozen and the ECO'd levels passed. The first release
 run, of commit 1906260, passed the frozen slice and failed the ECO'd one
 on slew ("Release run of 1906260"). The RTL is frozen at commit e3add07.
-CI (`make ci`) passed, 10 of 10, on a fresh clone of commit f8c2a6e; the later commits change documents, signoff/pending and runs/signoff.csv only.
+CI (`make ci`) passed, 10 of 10, on a fresh clone of commit dd77a79; later commits change documents only.
 
 ## Targets and results
 

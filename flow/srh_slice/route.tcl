@@ -19,4 +19,4 @@ set count [regexp -all -line {^violation type:} [read $file]]
 close $file
 write_report 5_route drc "detailed route: $count DRC markers after the last iteration"
 
-write_db $build/5_route.odb
+write_db $build/5_2_route.odb

@@ -111,7 +111,8 @@ top-route: top-cts
 		--input $(TOP)/4_cts.odb --input $(TOP)/views $(addprefix --input ,$(TOP_SDC) $(TOP_LATE)) \
 		--input flow/srh_slice/grt.tcl --input flow/srh_slice/clock_rebalance.tcl \
 		--input flow/srh_slice/congestion_image.tcl \
-		--input flow/srh_slice/route.tcl \
+		--input flow/srh_slice/route.tcl --input flow/srh_slice/route_repair.tcl \
+		--input flow/eco/eco.tcl \
 		--value '$(FLOW_HOME)' --value '$(ASAP7_DONT_USE)' -- $(TOP_MAKE) top-route-steps
 
 top-route-steps:
@@ -122,7 +123,29 @@ top-route-steps:
 		-log $(TOP)/logs/5_1_grt_image.log flow/srh_slice/congestion_image.tcl
 	convert $(TOP)/5_1_grt_congestion.png -colors 32 PNG8:doc/images/srh_slice_congestion.png \
 		|| cp $(TOP)/5_1_grt_congestion.png doc/images/srh_slice_congestion.png
-	openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit -log $(TOP)/logs/5_route.log flow/srh_slice/route.tcl
+	openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit -log $(TOP)/logs/5_2_route.log flow/srh_slice/route.tcl
+	TOP_REPAIR_STEP=extract $(TOP_OPENROAD) -log $(TOP)/logs/5_2_extract.log flow/srh_slice/route_repair.tcl
+	TOP_REPAIR_STEP=repair $(TOP_OPENROAD) -log $(TOP)/logs/5_2_repair.log flow/srh_slice/route_repair.tcl
+	$(call top_repair_route)
+
+# Detailed route after the repair on extracted wires, when it changed any cell,
+# tried again while the router stops on a new pin without an access point
+# (DRT-1231): the pin goes on a list, and the nets of its cell and of the
+# cells beside it lose their wires.
+TOP_REPAIR_RETRIES = 2
+define top_repair_route
+	rm -f $(TOP)/reports/5_2_repair_access_pins.txt
+	[ -f $(TOP)/5_2_repair.odb ] || exit 0; \
+	for attempt in $$(seq 0 $(TOP_REPAIR_RETRIES)); do \
+		log=$(TOP)/logs/5_2_repair_route_$$attempt.log; \
+		TOP_REPAIR_STEP=route openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+			-log $$log flow/srh_slice/route_repair.tcl && exit 0; \
+		pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+		[ -n "$$pins" ] || exit 1; \
+		echo "$$pins" >> $(TOP)/reports/5_2_repair_access_pins.txt; \
+	done; \
+	echo "detailed route after the repair: a pin without access point in every attempt"; exit 1
+endef
 
 top-final: top-route
 	$(STAMP) $(TOP)/6_final.stamp --output $(TOP)/6_final.odb --output $(TOP)/6_final.def \

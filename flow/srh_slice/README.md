@@ -15,7 +15,7 @@ the pipe's slow and fast views (`init.tcl`, `top_corners`).
 | `make top-floorplan` | `floorplan.tcl` (`macros.tcl`, `pins.tcl`, `scan_swap.tcl`, `pdn.tcl`) | `2_floorplan.odb` |
 | `make top-place` | `place.tcl` (`scan_stitch.tcl`, `bus_repeaters.tcl`, `scan_repeaters.tcl`), `place_report.tcl`, `bus_image.tcl` | `3_place.odb` |
 | `make top-cts` | `cts.tcl` (`sram_clock.tcl`), `cts_repair.tcl` | `4_1_cts.odb`, `4_cts.odb` |
-| `make top-route` | `grt.tcl`, `congestion_image.tcl`, `route.tcl` | `5_1_grt.odb`, `5_route.odb` |
+| `make top-route` | `grt.tcl`, `congestion_image.tcl`, `route.tcl`, `route_repair.tcl` | `5_1_grt.odb`, `5_2_route.odb`, `5_route.odb` |
 | `make top-final` | `final.tcl` | `6_final.odb`, `.def`, `.v` |
 | `make top-gds` | `gds.py` (KLayout) | `6_final.gds` |
 | `make top-signoff` | `signoff run` | `build/signoff/srh_slice` |
@@ -105,6 +105,19 @@ carry the grid alone. Repair on its wires uses the pipe's 30 ps setup and
 30% slew margins and repairs hold to 20 ps, because extraction took 7.4 ps
 from that estimate on the first routed top. Detailed routing is not
 started below -20 ps of setup or -5 ps of hold.
+
+## Repair on extracted wires
+
+The 30% margin did not hold everywhere: in one run the list return into
+pipe 1 routed to 161.1 ps of slew at SS after extraction, against the
+pipe's 150 ps. `route_repair.tcl` therefore extracts the routed top
+(`5_2_route.odb`) in a session of its own, puts a BUFx4 at each pipe input
+whose slew is within 5% of the pipe's limit, runs repair_design with a 5%
+margin on the extracted wires, legalizes only the new and resized cells,
+clears the wires of their nets and of their neighbours' nets and routes
+again, as the kit-update ECO does. With nothing to change, `5_2_route.odb`
+goes on as `5_route.odb`. On the routed top of that run it buffered two
+pins (161.1 and 142.9 ps) and changed nothing else.
 
 ## List return and table writes
 

@@ -58,3 +58,4 @@ release2_pipe,srh_pipe,final,33.0,0,2.2,0,0,5858,2026-12-26,251a29e,second relea
 release2_slice,srh_slice,final,49.6,0,8.2,0,0,52676,2026-12-26,251a29e,second release run; top rebuilt by make top-gds after 251a29e; SIGNOFF FAIL srh_slice (28 passed; failed: electrical): slew 161.1 ps at u_pipe1/lst_list[284] against 150 ps; recorded; flat setup +50.0 ps SS, hold +8.2 ps FF; insertion 518.8 ps; skew 66.5 ps
 release2_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-26,251a29e,second release run; 1 of 27322 cells (0.00%); SIGNOFF PASS srh_pipe_eco (29 passed) in both invocations; recorded; signoff run --release: SIGNOFF PASS (30 passed)
 release2_slice_eco,srh_slice_eco,kit-update ECO,23.9,0,13.2,0,0,52681,2026-12-26,251a29e,second release run; 39 of 24950 cells added (0.16%); worst slew 135.6 ps; IR 0.59% VDD 1.52% VSS; SIGNOFF PASS srh_slice_eco (30 passed); recorded; signoff run --release: SIGNOFF PASS (31 passed)
+trial_slice_repair,srh_slice,repair on extracted wires,50.1,0,8.3,0,0,52676,2026-12-27,3a0aef6,scratch copy of the second release run's routed top (5_route.odb) through route_repair.tcl and final.tcl; 2 pipe inputs buffered (161.1 and 142.9 ps); detailed route 0 markers in 43 min at 7 threads; signoff run --only electrical slack parasitics: all passed; worst slew 133.2 ps at u_pipe3/lst_list[51]; not recorded

@@ -102,3 +102,36 @@ stage's first run, before its gate was fixed, so ``make top-gds`` will
 redo global routing. The final top has 16,154 cells of its own (6,832
 port buffers, 3,834 taps) and 7.2% SLVT.
 
+
+Repair on extracted wires
+-------------------------
+
+The second release run's frozen top failed sign-off on one slew: 161.1 ps
+at ``u_pipe1/lst_list[284]`` against the pipe pin's 150 ps at SS. The net
+runs from the bus repeater ``bus_lst_list_284_east1`` at x = 94.8 um to
+pipe 1 and the next repeater at x = 182.7 um, 30.8 fF, and the repair
+before detailed routing had judged it on its global-route estimate.
+
+``route_repair.tcl`` (commit bca17fe) was tried on a scratch copy of that
+run's ``5_route.odb``, with the run's pipe views, before the third release
+run reached the top. Extraction took a minute, the repair another::
+
+    == 5_2_repair pipe input buffers
+    2 pins
+    u_pipe0/lst_list[108] 142.9 ps
+    u_pipe1/lst_list[284] 161.1 ps
+    2 added, 0 removed, 0 resized, 0 moved: 2 of 24950 cells (0.01%)
+    2 changed cells, 2 with neighbours, 4 nets to route again (2 had wires)
+
+repair_design on the extracted wires changed nothing. The detailed route
+on 7 threads took 43 minutes and ended with 0 markers. After ``final.tcl``,
+``signoff run --only electrical,slack,parasitics`` on that database (its own
+``--out``, not recorded)::
+
+    PASS  parasitics   3 of 3 items passed, 425 s
+    PASS  electrical   13 of 13 items passed, 426 s
+    PASS  slack        36 of 36 items passed, 426 s
+    figures: period_ns=1 setup_slack_ns=0.050134 hold_slack_ns=0.008302
+
+The worst slew is now 133.2 ps, at ``u_pipe3/lst_list[51]`` (run
+``trial_slice_repair`` in ``runs/runs.csv``).

@@ -1,6 +1,62 @@
 Release runs
 ============
 
+Release run of 3a0aef6
+----------------------
+
+``make signoff`` (``scripts/signoff.sh``) on a clean checkout of commit
+3a0aef6 with an empty ``build/``, 15 cores, 2026-12-27, begun at 02:15
+UTC. The checkout was not changed during the run. Commit 3a0aef6 adds the
+top's repair on extracted wires after detailed routing
+(``flow/srh_slice/route_repair.tcl``) and removes the frozen slice's slew
+row from ``signoff/pending``. ``signoff run --release`` was started on each
+level as soon as ``make signoff`` had recorded that level's sign-off, each
+with its own ``--out`` under ``build/release``.
+
+Steps finished when this record was last written (the run goes on):
+
+================= ======= ==================================================================
+Step              Time    Result
+================= ======= ==================================================================
+pipe_layout       7538 s  ok: pipe synthesis to GDS, its views, the updated platform copy
+pipe_signoff      2189 s  ``SIGNOFF PASS srh_pipe: 28 passed``, recorded (setup +33.0 ps,
+                          hold +2.2 ps)
+eco_pipe          6580 s  ok: the pipe's kit-update ECO, its views and checks
+top_layout        8814 s  ok: top synthesis to GDS; detailed route 0 markers; the repair on
+                          extracted wires buffered 1 pipe input and routed again, 0 markers
+================= ======= ==================================================================
+
+``signoff run --release`` on ``srh_pipe``: ``SIGNOFF PASS srh_pipe: 29
+passed``.
+
+In the top's repair on extracted wires, one pipe input stood within 5% of
+the pipe's 150 ps limit and was buffered::
+
+    u_pipe2/lst_list[135] 149.5 ps
+    1 added, 0 removed, 0 resized, 0 moved: 1 of 25048 cells (0.00%)
+    detailed route after the repair: 0 DRC markers after the last iteration
+
+The first detailed route took 24 iterations to reach 0 markers (9,491,
+2,197, 1,809, 110, 19, then 2 or 3 for eighteen iterations); the route
+after the repair took 6 iterations and 22 minutes on 12 threads. The final
+top has 21,080 cells of its own (3,961 taps), 5.4% SLVT, and 71.5% of its
+core in cells and macros.
+
+Run-to-run differences
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage of the pipe gave the same database as in the second release
+run, byte for byte (``1_synth.v`` differs only in its header, and the GDS
+in its date). The top's stages gave the same databases up to
+``4_1_cts.odb``. In the step after it (``cts_repair.tcl``) every repair
+printed the same figures, and only ``optimize_mirroring`` differed: it
+mirrored 8,079 cells, against 8,082 in the second run and 8,079 in the
+first. The installed OpenROAD (26Q2) predates the upstream change that
+makes ``optimize_mirroring`` deterministic (OpenROAD pull request 10573).
+The same count is not the same set of cells: on routed wires the clock
+balance again took 3 of 6 buffers from the registers' chain, as in the
+second run, and the global routes of the two runs differ from there.
+
 Release run of 251a29e
 ----------------------
 

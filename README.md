@@ -13,7 +13,17 @@ register-ring node that writes every table.
 
 ![The slice after the kit-update ECO: the pipes as blocks in a row, the SRAM columns at the west edge, the north band above](doc/images/srh_slice_eco.png)
 
-The design is **not signed off**. Release 1.0 was run a second time, with
+The design is **not signed off**. A third release run, `make signoff` on
+a clean checkout of commit 3a0aef6 with an empty `build/`, began at 02:15
+UTC on 2026-12-27 and was still running at the commit that last changed
+this file: by 06:50 it had given `SIGNOFF PASS srh_pipe` (28 passed, recorded;
+`signoff run --release`: 29 passed), the pipe's ECO (1 of 27,322 cells)
+and the top's layout, whose new repair on extracted wires buffered one
+pipe input at 149.5 ps and routed clean; the top's sign-off, the top's
+ECO, the own checks and the ECO'd pipe's sign-off were then running
+("Release run of 3a0aef6" in `runs/release.rst`). The figures below are still the second run's.
+
+Release 1.0 was run a second time, with
 `make signoff` on a clean checkout of commit 8496680 and an empty
 `build/`. The checkout was moved to 8d909d9 (the hand-off's early models)
 before any step that reads them. The top's layout then stopped in global
@@ -125,18 +135,22 @@ Closed:
   runs, and the own checks with their fail-once tests.
 
 Open (rows of `signoff/pending`, or listed here):
-- `srh_slice`, slew (pending row): 161.1 ps at `u_pipe1/lst_list[284]`
-  against the pipe pin's 150 ps limit at SS, both modes, in the second
-  release run. The top's flow repairs slew on global-route estimates only
-  (30% margin) and has no repair on extracted wires after detailed
-  routing. The first release run's top passed, and the ECO'd slice of the
-  second run passes, since the kit-update ECO repairs on extracted wires.
-- The top's flow does not repeat exactly. From the same inputs, the second
-  release run's CTS step mirrored 8,082 cells where the first mirrored
-  8,079, and the clock balance on routed wires then took 3 buffers from
-  the registers' chain instead of 4. That stopped the second run in
-  global routing. With commit 251a29e the same database routed, but two
-  top runs still give different layouts (the slew miss above is one).
+- `srh_slice`, slew: 161.1 ps at `u_pipe1/lst_list[284]` against the
+  pipe pin's 150 ps limit at SS in the second release run, when the top's
+  flow repaired slew on global-route estimates only (30% margin). Commit
+  bca17fe adds a repair on extracted wires after detailed routing
+  (`flow/srh_slice/route_repair.tcl`): on a scratch copy of that run's
+  routed top it buffered two pipe inputs, routed clean, and `signoff run
+  --only electrical,slack,parasitics` then passed with a worst slew of
+  133.2 ps ("Repair on extracted wires" in `runs/srh_slice_route.rst`).
+  Its pending row is gone at 3a0aef6; the third release run decides it.
+- The top's flow does not repeat exactly. In the second and third release
+  runs every stage of the pipe gave the same database byte for byte, and
+  the top's stages did up to the clock tree; then `optimize_mirroring`
+  after the tree's repair mirrored 8,082 cells in one run and 8,079 in
+  the other, and the layouts differ from there ("Run-to-run differences"
+  in `runs/release.rst`). The installed OpenROAD predates the upstream
+  change that makes that command deterministic.
 - `model_compare` (pending row): the slice's models cannot carry the
   reset bounds (`set_max_delay -ignore_clock_latency` to the
   synchronizers' first stage), so they time `rst_n` and `ring_rst_n` as

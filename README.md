@@ -48,7 +48,7 @@ only, whose `set_max_delay` bounds no Liberty model carries. Every own
 check of both the frozen and the ECO'd levels passed. The first release
 run, of commit 1906260, passed the frozen slice and failed the ECO'd one
 on slew ("Release run of 1906260"). The RTL is frozen at commit e3add07.
-CI (`make ci`) passed, 10 of 10, on a fresh clone of commit dd77a79; later commits change documents only.
+CI (`make ci`) passed, 10 of 10, on a fresh clone of commit 3a0aef6 (`.ci/run` with an empty HOME); later commits change documents only.
 
 ## Targets and results
 

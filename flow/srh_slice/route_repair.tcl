@@ -2,15 +2,21 @@
 # extract, repair or route)
 #
 # The top's repair before detailed routing works on global-route estimates,
-# with a 30% slew margin. A pipe input at the end of a long bus wire can still
-# route slower than that: in one run the list return into pipe 1 read 161.1 ps
-# at SS after extraction, against the pipe model's 150 ps. This stage extracts
-# the routed top, puts a buffer at each pipe input whose slew is within 5% of
-# that limit, repairs any other slew or load miss, and routes the changed nets
-# again. With nothing to change, the routed database goes on as it is.
+# with a 30% slew margin and a 20 ps hold margin. Neither held everywhere
+# after extraction: in one run the list return into pipe 1 read 161.1 ps at
+# SS, against the pipe model's 150 ps, and in another a scan path in the
+# arbiter missed hold at FF by 0.9 ps, where no path of the estimate had
+# less than 16.8 ps.
+# This stage extracts the routed top, puts a buffer at each pipe input whose
+# slew is within 5% of that limit, repairs any other slew or load miss and
+# hold at SS and FF with the tree's 10 ps margin, and routes the changed
+# nets again. With nothing to change, the routed database goes on as it is.
 
 source flow/srh_slice/settings.tcl
 source flow/srh_slice/settings_cts.tcl
+if {$::env(TOP_REPAIR_STEP) eq "repair"} {
+  set top_corners {slow SS fast FF}
+}
 source flow/srh_slice/init.tcl
 source flow/srh_slice/report.tcl
 source flow/eco/eco.tcl
@@ -35,9 +41,12 @@ if {$step eq "repair"} {
   set ::clock_tree_built 1
   read_constraints $flow_sdc
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
-  read_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [report_file 5_2_route electrical]
+  report_corner_slack 5_2_route {slow fast}
   set before [snapshot]
 
   set file [open $pipe_lib]
@@ -52,6 +61,10 @@ if {$step eq "repair"} {
   write_text [report_file 5_2_repair pipe_input_buffers] [join $buffered \n]
   puts "== 5_2_repair pipe input buffers\n[llength $buffered] pins"
   repair_design -slew_margin 5 -cap_margin 5
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  report_corner_slack 5_2_repair {slow fast}
   set changed [changed_cells $before]
   if {![llength $changed]} {
     global_route -end_incremental

@@ -113,11 +113,14 @@ pipe 1 routed to 161.1 ps of slew at SS after extraction, against the
 pipe's 150 ps. `route_repair.tcl` therefore extracts the routed top
 (`5_2_route.odb`) in a session of its own, puts a BUFx4 at each pipe input
 whose slew is within 5% of the pipe's limit, runs repair_design with a 5%
-margin on the extracted wires, legalizes only the new and resized cells,
+margin and hold repair at SS and FF with the tree's 10 ps margin on the
+extracted wires, legalizes only the new and resized cells,
 clears the wires of their nets and of their neighbours' nets and routes
 again, as the kit-update ECO does. With nothing to change, `5_2_route.odb`
 goes on as `5_route.odb`. On the routed top of that run it buffered two
-pins (161.1 and 142.9 ps) and changed nothing else.
+pins (161.1 and 142.9 ps) and changed nothing else. Hold repair came later:
+in the next run a scan path in the arbiter missed hold at FF by 0.9 ps
+after routing, where global routing had left no path under 16.8 ps.
 
 ## List return and table writes
 

@@ -13,7 +13,11 @@ row from ``signoff/pending``. ``signoff run --release`` was started on each
 level as soon as ``make signoff`` had recorded that level's sign-off, each
 with its own ``--out`` under ``build/release``.
 
-Steps finished when this record was last written (the run goes on):
+It ended at 07:55 with ``not signed off: top_signoff checks eco_top
+eco_top_signoff eco_checks handoff``.
+
+Steps and times
+~~~~~~~~~~~~~~~
 
 ================= ======= ==================================================================
 Step              Time    Result
@@ -21,26 +25,78 @@ Step              Time    Result
 pipe_layout       7538 s  ok: pipe synthesis to GDS, its views, the updated platform copy
 pipe_signoff      2189 s  ``SIGNOFF PASS srh_pipe: 28 passed``, recorded (setup +33.0 ps,
                           hold +2.2 ps)
-eco_pipe          6580 s  ok: the pipe's kit-update ECO, its views and checks
 top_layout        8814 s  ok: top synthesis to GDS; detailed route 0 markers; the repair on
                           extracted wires buffered 1 pipe input and routed again, 0 markers
+eco_pipe          6580 s  ok: 1 of 27,322 cells added; the router needed one DRT-1231 round
+top_signoff       3913 s  ``SIGNOFF FAIL srh_slice (not signed off): 28 passed; failed:
+                          slack``, recorded: hold -0.9 ps at FF
+checks            1899 s  FAIL: ``flat_timing`` missed hold by 0.9 ps at FF on the same path;
+                          the other 9 checks passed; the kit's tests did not run after it
+eco_top           2753 s  FAIL: killed by the kernel's out-of-memory killer in detailed
+                          routing (see below)
+eco_pipe_signoff  1821 s  ``SIGNOFF PASS srh_pipe_eco: 29 passed``, recorded (setup +21.0 ps,
+                          hold +5.2 ps)
+eco_top_signoff   0 s     not run: the top's ECO had failed
+eco_checks        0 s     not run, for the same reason
+handoff           0 s     not run, for the same reason
 ================= ======= ==================================================================
 
-``signoff run --release`` on ``srh_pipe``: ``SIGNOFF PASS srh_pipe: 29
-passed``.
+``signoff run --release``, each with its own ``--out``: ``SIGNOFF PASS
+srh_pipe: 29 passed`` and ``SIGNOFF PASS srh_pipe_eco: 30 passed``.
+``srh_slice`` and ``srh_slice_eco`` got none, since the first failed its
+sign-off and the second was never built.
 
-In the top's repair on extracted wires, one pipe input stood within 5% of
-the pipe's 150 ps limit and was buffered::
+The top's repair on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One pipe input stood within 5% of the pipe's 150 ps limit and was
+buffered::
 
     u_pipe2/lst_list[135] 149.5 ps
     1 added, 0 removed, 0 resized, 0 moved: 1 of 25048 cells (0.00%)
     detailed route after the repair: 0 DRC markers after the last iteration
 
-The first detailed route took 24 iterations to reach 0 markers (9,491,
-2,197, 1,809, 110, 19, then 2 or 3 for eighteen iterations); the route
-after the repair took 6 iterations and 22 minutes on 12 threads. The final
-top has 21,080 cells of its own (3,961 taps), 5.4% SLVT, and 71.5% of its
-core in cells and macros.
+The first detailed route took 27 iterations to reach 0 markers (9,491,
+2,197, 1,809, 110, 19, 13, 13, then 2 or 3 until the last); the route after
+the repair took 6 iterations and 22 minutes on 12 threads. The frozen
+slice's sign-off passed electrical, with no slew miss.
+
+The frozen slice's hold miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 956 s
+           fail hold/func/FF: -0.000885 ns (at least 0), u_arbiter.g_queue[3].slot_policy[26]$_DFFE_PP_/QN
+                to u_arbiter.g_queue[2].occupied[2]$_SDFFE_PN0P_/SI; 1 of 8763 endpoints miss
+
+The path is a scan shift between two arbiter queues: QN straight to SI,
+with the capture flop clocked 53 ps later, behind a repair buffer on the
+clock net and a leaf chain of the clock balance. Global routing had left
+16.8 ps of hold at FF as the worst of any path, and the top's flow
+repaired hold on that estimate only. Setup +30.2 ps at SS, IR drop 1.52%
+and every other check passed. ``make checks`` measured the same path in
+flat timing (-0.9 ps at FF, both modes); flat setup +44.5 ps at SS,
+insertion 531.7 ps and skew 82.5 ps at SS, bus slack at M4 x 1.12
++121.7 ps, scan flush of 35 chains, SLVT pipe 1.31%, top 5.39%, slice
+2.00%.
+
+The top's repair on extracted wires now repairs hold too (commit
+e51c7c8). On a scratch copy of this run's routed top, its session read
+-8.0 ps of hold at FF before repair and +10.0 ps after 9 hold buffers.
+
+The top's ECO and the scratch route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO added 50 of 25,049 cells (0.20%) and started its detailed
+route. At 07:34 the kernel killed that router (17.7 GB resident), with::
+
+    Out of memory: Killed process 26975 (openroad.bin) total-vm:18391176kB, anon-rss:17744372kB
+
+The memory had gone to a detailed route of that scratch copy (16 GB),
+started at 07:23 beside the run's sign-offs. The run's ECO'd top was
+therefore never built, and its sign-off, checks and hand-off did not run.
+Scratch routes of a top do not run beside a release run again.
 
 Run-to-run differences
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -59,3 +59,7 @@ release2_slice,srh_slice,final,49.6,0,8.2,0,0,52676,2026-12-26,251a29e,second re
 release2_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-26,251a29e,second release run; 1 of 27322 cells (0.00%); SIGNOFF PASS srh_pipe_eco (29 passed) in both invocations; recorded; signoff run --release: SIGNOFF PASS (30 passed)
 release2_slice_eco,srh_slice_eco,kit-update ECO,23.9,0,13.2,0,0,52681,2026-12-26,251a29e,second release run; 39 of 24950 cells added (0.16%); worst slew 135.6 ps; IR 0.59% VDD 1.52% VSS; SIGNOFF PASS srh_slice_eco (30 passed); recorded; signoff run --release: SIGNOFF PASS (31 passed)
 trial_slice_repair,srh_slice,repair on extracted wires,50.1,0,8.3,0,0,52676,2026-12-27,3a0aef6,scratch copy of the second release run's routed top (5_route.odb) through route_repair.tcl and final.tcl; 2 pipe inputs buffered (161.1 and 142.9 ps); detailed route 0 markers in 43 min at 7 threads; signoff run --only electrical slack parasitics: all passed; worst slew 133.2 ps at u_pipe3/lst_list[51]; not recorded
+release3_pipe,srh_pipe,final,33.0,0,2.2,0,0,5858,2026-12-27,3a0aef6,third release run (make signoff on a clean checkout of 3a0aef6); databases equal to the second run's byte for byte; SIGNOFF PASS srh_pipe (28 passed); recorded; signoff run --release: SIGNOFF PASS (29 passed)
+release3_slice,srh_slice,final,30.2,0,-0.9,0,0,52686,2026-12-27,3a0aef6,third release run; repair on extracted wires buffered 1 pipe input (149.5 ps); SIGNOFF FAIL srh_slice (28 passed; failed: slack): hold -0.9 ps at FF on the arbiter scan path slot_policy[26] to occupied[2]/SI; worst slew 140.1 ps; IR 1.52%; recorded; flat setup +44.5 ps SS, hold -0.9 ps FF; insertion 531.7 ps; skew 82.5 ps
+release3_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-27,3a0aef6,third release run; 1 of 27322 cells (0.00%); SIGNOFF PASS srh_pipe_eco (29 passed); recorded; signoff run --release: SIGNOFF PASS (30 passed)
+release3_slice_eco,srh_slice_eco,kit-update ECO,,,,,,,2026-12-27,3a0aef6,third release run; 50 of 25049 cells added before detailed routing; the router was killed by the out-of-memory killer while a scratch route of the top ran beside it; not built or signed off

@@ -13,48 +13,47 @@ register-ring node that writes every table.
 
 ![The slice after the kit-update ECO: the pipes as blocks in a row, the SRAM columns at the west edge, the north band above](doc/images/srh_slice_eco.png)
 
-The design is **not signed off**. A third release run, `make signoff` on
-a clean checkout of commit 3a0aef6 with an empty `build/`, began at 02:15
-UTC on 2026-12-27 and was still running at the commit that last changed
-this file: by 06:50 it had given `SIGNOFF PASS srh_pipe` (28 passed, recorded;
-`signoff run --release`: 29 passed), the pipe's ECO (1 of 27,322 cells)
-and the top's layout, whose new repair on extracted wires buffered one
-pipe input at 149.5 ps and routed clean; the top's sign-off, the top's
-ECO, the own checks and the ECO'd pipe's sign-off were then running
-("Release run of 3a0aef6" in `runs/release.rst`). The figures below are still the second run's.
-
-Release 1.0 was run a second time, with
-`make signoff` on a clean checkout of commit 8496680 and an empty
-`build/`. The checkout was moved to 8d909d9 (the hand-off's early models)
-before any step that reads them. The top's layout then stopped in global
-routing. After the fix at commit 251a29e the top was rebuilt with `make
-top-gds` on the same build, and `make signoff` was run again there, which
-kept the pipe and its ECO by their stamps ("Release run of 251a29e" in
-`runs/release.rst`). It gave:
+The design is **not signed off**. Release 1.0 was run a third time:
+`make signoff` on a clean checkout of commit 3a0aef6 with an empty
+`build/`, 2026-12-27, the checkout untouched ("Release run of 3a0aef6" in
+`runs/release.rst`). It ended with `not signed off: top_signoff checks
+eco_top eco_top_signoff eco_checks handoff`:
 
 | Level | Sign-off (recorded) | `signoff run --release` |
 |---|---|---|
 | `srh_pipe` | `SIGNOFF PASS srh_pipe` (28 passed) | `SIGNOFF PASS srh_pipe` (29 passed) |
-| `srh_slice` | `SIGNOFF FAIL srh_slice` (28 passed; failed: electrical) | not run, since its sign-off failed |
+| `srh_slice` | `SIGNOFF FAIL srh_slice` (28 passed; failed: slack, hold -0.9 ps at FF) | not run, since its sign-off failed |
 | `srh_pipe_eco` | `SIGNOFF PASS srh_pipe_eco` (29 passed) | `SIGNOFF PASS srh_pipe_eco` (30 passed) |
-| `srh_slice_eco` | `SIGNOFF PASS srh_slice_eco` (30 passed) | `SIGNOFF PASS srh_slice_eco` (31 passed) |
+| `srh_slice_eco` | not built: the ECO's router was killed for memory | not run |
 
-The second `make signoff` ended with `not signed off: top_signoff
-handoff`. The frozen top misses the pipe pin's 150 ps slew limit at one
-list-return pin (161.1 ps at `u_pipe1/lst_list[284]`); the kit-update
-ECO's repair removed that miss, and the ECO'd slice passes electrical.
-The hand-off step fails on the model comparison at the two reset inputs
-only, whose `set_max_delay` bounds no Liberty model carries. Every own
-check of both the frozen and the ECO'd levels passed. The first release
-run, of commit 1906260, passed the frozen slice and failed the ECO'd one
-on slew ("Release run of 1906260"). The RTL is frozen at commit e3add07.
-CI (`make ci`) passed, 10 of 10, on a fresh clone of commit 3a0aef6 (`.ci/run` with an empty HOME); later commits change documents only.
+The top's new repair on extracted wires (commit bca17fe) removed the slew
+miss of the second run: it buffered one pipe input at 149.5 ps, and the
+frozen slice passed electrical. It repaired no hold, and one scan path
+in the arbiter then missed hold at FF by 0.9 ps, in the sign-off and in
+flat timing; commit e51c7c8 adds hold repair to that step, which no
+release run has judged yet. The top's ECO was killed by the kernel's
+out-of-memory killer in its detailed route, because a scratch route of
+the top (16 GB) was running beside it, so the ECO'd slice of this run
+was never built or signed off.
+
+The ECO'd slice, the product, was last built and signed off in the second
+release run (commit 251a29e; "Release run of 251a29e"): `SIGNOFF PASS
+srh_slice_eco` (30 passed, recorded; `--release` 31 passed), with its
+frozen top failing slew at one pipe pin (161.1 ps against 150 ps), every
+own check passing and the hand-off's model comparison missing only at the
+two reset inputs, whose `set_max_delay` bounds no Liberty model carries.
+The first release run, of commit 1906260, passed the frozen slice and
+failed the ECO'd one on slew ("Release run of 1906260"). The RTL is
+frozen at commit e3add07. CI (`make ci`) passed, 10 of 10, on a fresh
+clone of commit 3a0aef6 (`.ci/run` with an empty HOME); later commits
+change the top's repair step (e51c7c8), the pending list and documents.
 
 ## Targets and results
 
 The product is the slice after the kit-update ECO. The figures are from
 the second release run (commit 251a29e): the sign-offs (recorded in
-`runs/signoff.csv`), `make checks`, `make eco-checks` and `make handoff
+`runs/signoff.csv`, whose `srh_slice_eco` rows are still that run's and
+the other levels' rows the third run's), `make checks`, `make eco-checks` and `make handoff
 handoff-compare` inside `make signoff`, and `scripts/cell_classes.py` on
 its ECO'd databases.
 
@@ -86,7 +85,11 @@ its ECO'd databases.
 The frozen levels in the same run: pipe setup +33.0 ps, hold +2.2 ps;
 slice setup +49.6 ps, hold +8.2 ps, IR 1.52%, and the slew miss above;
 flat setup +50.0 ps at SS and hold +8.2 ps at FF, insertion 518.8 ps, skew
-66.5 ps, list return and requests at M4 x 1.12 +131.2 ps.
+66.5 ps, list return and requests at M4 x 1.12 +131.2 ps. In the third
+run (commit 3a0aef6) the pipe gave the same figures; the frozen slice
+gave setup +30.2 ps, hold -0.9 ps at FF, IR 1.52% and a worst slew of
+140.1 ps at a pipe pin (limit 150 ps); flat setup +44.5 ps at SS and hold -0.9 ps at FF, insertion
+531.7 ps, skew 82.5 ps, bus slack at M4 x 1.12 +121.7 ps.
 
 ## State
 
@@ -135,15 +138,19 @@ Closed:
   runs, and the own checks with their fail-once tests.
 
 Open (rows of `signoff/pending`, or listed here):
-- `srh_slice`, slew: 161.1 ps at `u_pipe1/lst_list[284]` against the
-  pipe pin's 150 ps limit at SS in the second release run, when the top's
-  flow repaired slew on global-route estimates only (30% margin). Commit
-  bca17fe adds a repair on extracted wires after detailed routing
-  (`flow/srh_slice/route_repair.tcl`): on a scratch copy of that run's
-  routed top it buffered two pipe inputs, routed clean, and `signoff run
-  --only electrical,slack,parasitics` then passed with a worst slew of
-  133.2 ps ("Repair on extracted wires" in `runs/srh_slice_route.rst`).
-  Its pending row is gone at 3a0aef6; the third release run decides it.
+- `srh_slice`, hold (pending row): -0.9 ps at FF in both modes, on the
+  scan path from `u_arbiter.g_queue[3].slot_policy[26]` to
+  `u_arbiter.g_queue[2].occupied[2]`/SI, in the third release run; `make
+  checks` (flat timing, pending row `flat_timing`) sees the same path.
+  The top's flow repaired hold on global-route estimates only, where no
+  path had under 16.8 ps. Commit e51c7c8 repairs hold at SS and FF on
+  extracted wires after detailed routing: on a scratch copy of that
+  routed top the session went from -8.0 to +10.0 ps with 9 hold buffers.
+  No release run has judged it yet.
+- `srh_slice`, slew: closed in the third release run (worst 140.1 ps
+  against 150 ps), by the repair on extracted wires after detailed routing
+  (commit bca17fe), which buffered the one pipe input within 5% of the
+  limit. The second run's top had missed by 11.1 ps.
 - The top's flow does not repeat exactly. In the second and third release
   runs every stage of the pipe gave the same database byte for byte, and
   the top's stages did up to the clock tree; then `optimize_mirroring`
@@ -158,9 +165,10 @@ Open (rows of `signoff/pending`, or listed here):
   the first release run, before the early companions and derated checks,
   the comparison had missed in 17 places (hold at FF up to 95.0 ps on
   `hdrN_ready`).
-- Release 1.0 is therefore not signed off. Neither release run was one
-  `make signoff` on a clean checkout that passed every step, and the
-  second was run twice on one build after the top's fix.
+- Release 1.0 is therefore not signed off. None of the three release
+  runs was one `make signoff` on a clean checkout that passed every step;
+  the second was run twice on one build after the top's fix, and the
+  third lost its ECO'd top to memory taken by a scratch run beside it.
 - Cells: 134,277 against about 108,000. Delay cells for hold are most of
   the excess (3,869 in each pipe and 4,089 in the top) with the top's
   port buffers.

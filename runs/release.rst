@@ -98,6 +98,25 @@ started at 07:23 beside the run's sign-offs. The run's ECO'd top was
 therefore never built, and its sign-off, checks and hand-off did not run.
 Scratch routes of a top do not run beside a release run again.
 
+After the run, at 07:59, ``make eco-top-gds eco-top-checks
+ECO_THREADS=8`` was run in the same checkout and build. It added the
+same 50 cells, its detailed route took 36 minutes and ended with 0
+markers on the first attempt, and its checks passed::
+
+    check_banned: PASS, no banned instance among 21138 instances in 1 inputs
+    eco_changes: PASS, 50 of 25049 cells changed (0.20%, limit 8%)
+    eco_macros: PASS, 8 macros at their start's origin and orientation, fixed
+
+``signoff run signoff/srh_slice_eco.toml --only
+electrical,slack,parasitics`` on it (own ``--out``, not recorded) passed
+all three, with setup +26.7 ps and hold +11.1 ps::
+
+    figures: period_ns=1 setup_slack_ns=0.026735 hold_slack_ns=0.011146
+    SIGNOFF PARTIAL srh_slice_eco (not signed off): 3 passed; not run: ...
+
+Its whole sign-off was not run: in the second run its DRC deck alone took
+63 minutes, more than the session had left.
+
 Run-to-run differences
 ~~~~~~~~~~~~~~~~~~~~~~
 

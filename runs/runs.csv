@@ -63,3 +63,4 @@ release3_pipe,srh_pipe,final,33.0,0,2.2,0,0,5858,2026-12-27,3a0aef6,third releas
 release3_slice,srh_slice,final,30.2,0,-0.9,0,0,52686,2026-12-27,3a0aef6,third release run; repair on extracted wires buffered 1 pipe input (149.5 ps); SIGNOFF FAIL srh_slice (28 passed; failed: slack): hold -0.9 ps at FF on the arbiter scan path slot_policy[26] to occupied[2]/SI; worst slew 140.1 ps; IR 1.52%; recorded; flat setup +44.5 ps SS, hold -0.9 ps FF; insertion 531.7 ps; skew 82.5 ps
 release3_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-27,3a0aef6,third release run; 1 of 27322 cells (0.00%); SIGNOFF PASS srh_pipe_eco (29 passed); recorded; signoff run --release: SIGNOFF PASS (30 passed)
 release3_slice_eco,srh_slice_eco,kit-update ECO,,,,,,,2026-12-27,3a0aef6,third release run; 50 of 25049 cells added before detailed routing; the router was killed by the out-of-memory killer while a scratch route of the top ran beside it; not built or signed off
+trial_slice_hold,srh_slice,repair on extracted wires with hold,30.5,0,10.0,0,0,,2026-12-27,e51c7c8,scratch copy of the third release run's routed top (5_route.odb) through route_repair.tcl with hold repair and final.tcl; 9 hold buffers; detailed route 0 markers in 61 min at 4 threads; signoff run --only electrical slack parasitics: all passed but the stale pending row; not recorded

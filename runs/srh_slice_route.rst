@@ -135,3 +135,33 @@ on 7 threads took 43 minutes and ended with 0 markers. After ``final.tcl``,
 
 The worst slew is now 133.2 ps, at ``u_pipe3/lst_list[51]`` (run
 ``trial_slice_repair`` in ``runs/runs.csv``).
+
+Hold on extracted wires
+-----------------------
+
+The third release run's frozen top missed hold at FF by 0.9 ps on an
+arbiter scan path, where global routing had left no path under 16.8 ps.
+``route_repair.tcl`` now also repairs hold at SS and FF on the extracted
+wires (commit e51c7c8). It was tried on a scratch copy of that run's
+``5_route.odb``, with the run's pipe views, on 4 threads::
+
+    == 5_2_route slack
+    fast   hold       -8.0        -8.9
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    == 5_2_repair slack
+    fast   hold       10.0         0.0
+    9 added, 0 removed, 0 resized, 0 moved: 9 of 25049 cells (0.04%)
+
+The session reads the one SPEF at both corners and so judged that path
+more harshly than the sign-off did (-8.0 against -0.9 ps). The detailed
+route took 61 minutes on 4 threads and ended with 0 markers. After
+``final.tcl``, ``signoff run --only electrical,slack,parasitics`` on that
+database (its own ``--out``, not recorded) passed electrical and every
+slack item, with::
+
+    figures: period_ns=1 setup_slack_ns=0.030509 hold_slack_ns=0.010035
+    fail pending/hold/*/FF: nothing fails under the pending row srh_slice:slack:hold/*/FF: remove the row
+
+The one failure is the pending row for the run's miss, which this
+database no longer has (run ``trial_slice_hold`` in ``runs/runs.csv``).
+The row stays until a release run judges the fix.

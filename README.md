@@ -24,7 +24,7 @@ eco_top eco_top_signoff eco_checks handoff`:
 | `srh_pipe` | `SIGNOFF PASS srh_pipe` (28 passed) | `SIGNOFF PASS srh_pipe` (29 passed) |
 | `srh_slice` | `SIGNOFF FAIL srh_slice` (28 passed; failed: slack, hold -0.9 ps at FF) | not run, since its sign-off failed |
 | `srh_pipe_eco` | `SIGNOFF PASS srh_pipe_eco` (29 passed) | `SIGNOFF PASS srh_pipe_eco` (30 passed) |
-| `srh_slice_eco` | not built: the ECO's router was killed for memory | not run |
+| `srh_slice_eco` | not run: the ECO's router was killed for memory inside `make signoff` | not run |
 
 The top's new repair on extracted wires (commit bca17fe) removed the slew
 miss of the second run: it buffered one pipe input at 149.5 ps, and the
@@ -34,7 +34,11 @@ flat timing; commit e51c7c8 adds hold repair to that step, which no
 release run has judged yet. The top's ECO was killed by the kernel's
 out-of-memory killer in its detailed route, because a scratch route of
 the top (16 GB) was running beside it, so the ECO'd slice of this run
-was never built or signed off.
+was not built inside `make signoff`. Built afterwards on the same build
+(`make eco-top-gds eco-top-checks`), it changed 50 of 25,049 cells
+(0.20%) with no barred cell and the SRAMs in place, and `signoff run
+--only electrical,slack,parasitics` passed it with setup +26.7 ps and
+hold +11.1 ps; its whole sign-off was not run.
 
 The ECO'd slice, the product, was last built and signed off in the second
 release run (commit 251a29e; "Release run of 251a29e"): `SIGNOFF PASS
@@ -145,8 +149,10 @@ Open (rows of `signoff/pending`, or listed here):
   The top's flow repaired hold on global-route estimates only, where no
   path had under 16.8 ps. Commit e51c7c8 repairs hold at SS and FF on
   extracted wires after detailed routing: on a scratch copy of that
-  routed top the session went from -8.0 to +10.0 ps with 9 hold buffers.
-  No release run has judged it yet.
+  routed top the session went from -8.0 to +10.0 ps with 9 hold buffers,
+  and `signoff run --only electrical,slack,parasitics` then passed every
+  slack item (hold +10.0 ps; "Hold on extracted wires" in
+  `runs/srh_slice_route.rst`). No release run has judged it yet.
 - `srh_slice`, slew: closed in the third release run (worst 140.1 ps
   against 150 ps), by the repair on extracted wires after detailed routing
   (commit bca17fe), which buffered the one pipe input within 5% of the

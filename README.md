@@ -49,8 +49,8 @@ two reset inputs, whose `set_max_delay` bounds no Liberty model carries.
 The first release run, of commit 1906260, passed the frozen slice and
 failed the ECO'd one on slew ("Release run of 1906260"). The RTL is
 frozen at commit e3add07. CI (`make ci`) passed, 10 of 10, on a fresh
-clone of commit 3a0aef6 (`.ci/run` with an empty HOME); later commits
-change the top's repair step (e51c7c8), the pending list and documents.
+clone of commit bb9b6be (`.ci/run` with an empty HOME); later commits
+change documents only.
 
 ## Targets and results
 
@@ -69,7 +69,7 @@ its ECO'd databases.
 | List return, requests, segment select (flat) | positive slack | setup +176.9, +338.2 and +216.8 ps at SS; hold +56.8, +60.7 and +11.4 ps at FF | same |
 | Clock insertion, flat from `clk` | at most 595 ps | 534.1 ps at SS | `make eco-checks`, clock_tree |
 | Clock skew, flat | at most 100 ps | 68.1 ps at SS | same |
-| Slew, capacitance | Liberty's and the SDC's limits | met: worst slew 135.6 ps at a pipe input pin against its 150 ps limit (the frozen top misses, see State) | slice ECO sign-off |
+| Slew, capacitance | Liberty's and the SDC's limits | met: worst slew 135.6 ps at a pipe input pin against its 150 ps limit (that run's frozen top missed; see State) | slice ECO sign-off |
 | Static IR drop | 2.5% a rail: pipe 0.3%, top 2.2% | pipe 0.23% VDD, 0.26% VSS; top 0.59% VDD, 1.52% VSS | both ECO sign-offs |
 | DRC and LVS | no class beyond a stock block's | pass at both levels, no router marker | both ECO sign-offs |
 | Barred cells (kit update) | none | none in 25,766 pipe and 21,028 top instances | ECO steps of `make signoff` |

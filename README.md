@@ -13,7 +13,15 @@ register-ring node that writes every table.
 
 ![The slice after the kit-update ECO: the pipes as blocks in a row, the SRAM columns at the west edge, the north band above](doc/images/srh_slice_eco.png)
 
-The design is **not signed off**. Release 1.0 was run a third time:
+The design is **not signed off**. A fourth release run, `make signoff`
+on a clean checkout of commit 31d8758 with an empty `build/`, started on
+2026-12-27 at 09:33 UTC and is under way; until its record lands, the
+figures here are those of the earlier runs. Commit 31d8758 removes the
+pending rows for the frozen slice's hold and flat timing, since the flow
+now repairs hold on extracted wires; if that run misses either, the rows
+return with its figures.
+
+Release 1.0 was run a third time:
 `make signoff` on a clean checkout of commit 3a0aef6 with an empty
 `build/`, 2026-12-27, the checkout untouched ("Release run of 3a0aef6" in
 `runs/release.rst`). It ended with `not signed off: top_signoff checks
@@ -142,17 +150,17 @@ Closed:
   runs, and the own checks with their fail-once tests.
 
 Open (rows of `signoff/pending`, or listed here):
-- `srh_slice`, hold (pending row): -0.9 ps at FF in both modes, on the
+- `srh_slice`, hold (a pending row until commit 31d8758): -0.9 ps at FF in both modes, on the
   scan path from `u_arbiter.g_queue[3].slot_policy[26]` to
   `u_arbiter.g_queue[2].occupied[2]`/SI, in the third release run; `make
-  checks` (flat timing, pending row `flat_timing`) sees the same path.
+  checks` (flat timing, then pending row `flat_timing`) sees the same path.
   The top's flow repaired hold on global-route estimates only, where no
   path had under 16.8 ps. Commit e51c7c8 repairs hold at SS and FF on
   extracted wires after detailed routing: on a scratch copy of that
   routed top the session went from -8.0 to +10.0 ps with 9 hold buffers,
   and `signoff run --only electrical,slack,parasitics` then passed every
   slack item (hold +10.0 ps; "Hold on extracted wires" in
-  `runs/srh_slice_route.rst`). No release run has judged it yet.
+  `runs/srh_slice_route.rst`). The fourth release run judges it.
 - `srh_slice`, slew: closed in the third release run (worst 140.1 ps
   against 150 ps), by the repair on extracted wires after detailed routing
   (commit bca17fe), which buffered the one pipe input within 5% of the

@@ -57,7 +57,7 @@ two reset inputs, whose `set_max_delay` bounds no Liberty model carries.
 The first release run, of commit 1906260, passed the frozen slice and
 failed the ECO'd one on slew ("Release run of 1906260"). The RTL is
 frozen at commit e3add07. CI (`make ci`) passed, 10 of 10, on a fresh
-clone of commit bb9b6be (`.ci/run` with an empty HOME); later commits
+clone of commit fcaa73a (`.ci/run` with an empty HOME); later commits
 change documents only.
 
 ## Targets and results

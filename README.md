@@ -13,13 +13,24 @@ register-ring node that writes every table.
 
 ![The slice after the kit-update ECO: the pipes as blocks in a row, the SRAM columns at the west edge, the north band above](doc/images/srh_slice_eco.png)
 
-The design is **not signed off**. A fourth release run, `make signoff`
-on a clean checkout of commit 31d8758 with an empty `build/`, started on
-2026-12-27 at 09:33 UTC and is under way; until its record lands, the
-figures here are those of the earlier runs. Commit 31d8758 removes the
-pending rows for the frozen slice's hold and flat timing, since the flow
-now repairs hold on extracted wires; if that run misses either, the rows
-return with its figures.
+The design is **not signed off** yet. A fourth release run, `make
+signoff` on a clean checkout of commit 31d8758 with an empty `build/`,
+started on 2026-12-27 at 09:33 UTC and is under way. Commit 31d8758
+removes the pending rows for the frozen slice's hold and flat timing,
+since the flow now repairs hold on extracted wires. By 15:30 UTC that run
+had given, each step's verdict as printed:
+
+| Step of the fourth run | Result |
+|---|---|
+| `srh_pipe` sign-off, recorded | `SIGNOFF PASS srh_pipe: 28 passed` (setup +33.0 ps, hold +2.2 ps); `--release`: `SIGNOFF PASS srh_pipe: 29 passed` |
+| `srh_slice` sign-off, recorded | `SIGNOFF PASS srh_slice: 29 passed` (setup +44.8 ps, hold +14.9 ps) |
+| `srh_pipe_eco` sign-off, recorded | `SIGNOFF PASS srh_pipe_eco: 29 passed` (setup +21.0 ps, hold +5.2 ps) |
+| `make checks` and the kit's tests | ok; flat timing worst slack 9.2 ps over its 4 sessions |
+| Top ECO | ok: 47 of 24,907 cells changed (0.19%), no barred cell, 8 macros in place |
+| `srh_slice_eco` sign-off, ECO checks, hand-off, the other `--release` runs | under way |
+
+Until its record lands, the other figures here are those of the earlier
+runs.
 
 Release 1.0 was run a third time:
 `make signoff` on a clean checkout of commit 3a0aef6 with an empty

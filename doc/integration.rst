@@ -81,12 +81,12 @@ and 2.2% in the top. Each level's share was judged with feed points on a
 ====== ========= ========= ================
 Rail   Pipe      Top       Left to the chip
 ====== ========= ========= ================
-VDD    0.23%     0.59%     1.68%
+VDD    0.23%     0.64%     1.63%
 VSS    0.26%     1.52%     0.72%
 ====== ========= ========= ================
 
-The drops are the static figures of both ECO sign-offs in the second
-release run (commit 251a29e), at the rail's worst point, of the 0.7 V
+The drops are the static figures of both ECO sign-offs in the fourth
+release run (commit 31d8758), at the rail's worst point, of the 0.7 V
 supply.
 
 A chip grid that feeds the straps less densely than that lattice must take
@@ -99,13 +99,13 @@ Clocks and resets
 other. The chip's clock controller drives the 100 MHz shift clock on
 ``clk`` and ``ring_clk`` in scan shift, so the slice has no clock mux.
 With the updated kit's wires, flat at SS (``make eco-checks`` in the
-second release run, commit 251a29e):
+fourth release run, commit 31d8758):
 
 ============ ================ ========= =================
 Clock        Insertion (late) Skew      Limit
 ============ ================ ========= =================
-``clk``      534.1 ps         68.1 ps   595 ps and 100 ps
-``ring_clk`` 120.1 ps         13.8 ps
+``clk``      514.4 ps         53.1 ps   595 ps and 100 ps
+``ring_clk`` 119.5 ps         13.3 ps
 ============ ================ ========= =================
 
 Insertion counts from the ``clk`` pin to every flop and SRAM clock pin of
@@ -178,21 +178,21 @@ flat, in ps. A positive difference means the model is optimistic:
 =============== ============== ==============
 Interface       Setup at SS    Hold at FF
 =============== ============== ==============
-``hdrN`` inputs -57.7 to -59.0 +5.5 to +5.9
-``hdrN_ready``  -33.3 to -34.3 -1.8 to -3.2
-``rwN`` outputs -19.8 to -20.7 -6.5 to -9.5
-``ring_in_*``   -1.8           +0.6
-``ring_out_*``  -6.2           -2.0
-``scan_in``     false path     +1.0
-``scan_out``    -13.7          -2.3
+``hdrN`` inputs -57.9 to -59.2 +5.6 to +6.0
+``hdrN_ready``  -33.4 to -34.1 -1.9 to -3.1
+``rwN`` outputs -20.0 to -20.6 -6.4 to -7.8
+``ring_in_*``   -1.7           +0.6
+``ring_out_*``  -6.3           -1.7
+``scan_in``     false path     +1.1
+``scan_out``    -15.0          -2.0
 =============== ============== ==============
 
-These are from ``make handoff-compare`` in the second release run (commit
-251a29e). Port by port, no input or output is optimistic by more than the
+These are from ``make handoff-compare`` in the fourth release run (commit
+31d8758). Port by port, no input or output is optimistic by more than the
 comparison's 10 ps, except the two resets. Their bounds are
 ``set_max_delay -ignore_clock_latency`` to the synchronizers' first stage,
 which no Liberty model carries, so the model times them as setup arcs
-against their clock's period (3067.9 ps optimistic on ``ring_rst_n``).
+against their clock's period (3067.4 ps optimistic on ``ring_rst_n``).
 The chip must keep the 1000 ps bound from each reset pin in its own SDC.
 That one miss keeps the comparison open.
 
@@ -201,10 +201,10 @@ The models differ from flat timing in these other ways:
 * Setup and hold checks on the inputs are scalar and written at an ideal
   input slew, so they hold only for a fast edge at the pin. With a BUFx4
   driving the pin and 10 fF on each output, flat timing sees 15.4 to
-  77.0 ps of input slew at SS, and the figures above include that
+  76.9 ps of input slew at SS, and the figures above include that
   difference.
-* Late clock-to-output arcs are pessimistic by up to 34.3 ps
-  (``hdrN_ready`` at SS), partly because OpenSTA gives the wire to a
+* Late clock-to-output arcs are pessimistic by up to 34.1 ps on
+  ``hdrN_ready`` and 39.2 ps on ``rw1_strip[11]`` at SS, partly because OpenSTA gives the wire to a
   block's output port a delay that flat timing does not see (14.6 ps on
   the pipe's ``hdr_ready`` at FF). The early tables are measured at the
   driver instead, so they err early.
@@ -234,7 +234,7 @@ and SRAM placement unchanged:
 Level      Cells at start Added Removed Resized Moved Changed
 ========== ============== ===== ======= ======= ===== ===========
 srh_pipe   27,322         1     0       0       0     0.00%
-srh_slice  24,950         39    0       0       0     0.16%
+srh_slice  24,907         46    0       1       0     0.19%
 ========== ============== ===== ======= ======= ===== ===========
 
 Cells are counted without fill, taps included, against the level's routed

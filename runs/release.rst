@@ -1,6 +1,121 @@
 Release runs
 ============
 
+Release run of 31d8758
+----------------------
+
+``make signoff`` (``scripts/signoff.sh``) on a clean checkout of commit
+31d8758 with an empty ``build/``, 15 cores, 2026-12-27, begun at 09:33
+UTC. The checkout was not changed during the run, and no other route or
+flow ran beside it (a CI run of ``fcaa73a``, a later commit that changes
+the README only, ran in its own clone from 09:34 to 09:58, during the
+pipe's synthesis and placement). Commit 31d8758 removes the pending rows
+for the frozen slice's hold and flat timing. ``signoff run --release`` was
+started on each level as soon as ``make signoff`` had recorded that
+level's sign-off, each with its own ``--out`` under ``build/release``.
+
+It ended at 16:27 with ``not signed off: handoff``: every sign-off
+passed, and the hand-off's model comparison missed at the two reset
+inputs only.
+
+Steps and times
+~~~~~~~~~~~~~~~
+
+================= ======= ==================================================================
+Step              Time    Result
+================= ======= ==================================================================
+pipe_layout       7326 s  ok: pipe synthesis to GDS, its views, the updated platform copy
+pipe_signoff      1888 s  ``SIGNOFF PASS srh_pipe: 28 passed``, recorded (setup +33.0 ps,
+                          hold +2.2 ps)
+top_layout        10051 s ok: top synthesis to GDS; detailed route 1 marker; the repair on
+                          extracted wires added 1 input buffer and 1 hold buffer and routed
+                          again, 0 markers
+eco_pipe          6505 s  ok: 1 of 27,322 cells added; the router needed one DRT-1231 round
+top_signoff       3616 s  ``SIGNOFF PASS srh_slice: 29 passed``, recorded (setup +44.8 ps,
+                          hold +14.9 ps)
+checks            2650 s  ok: every check of ``make checks`` passed, and the kit's fail-once
+                          tests failed as they must
+eco_top           3270 s  ok: 47 of 24,907 cells changed (0.19%), no barred cell, 8 macros in
+                          place; detailed route 0 markers at the first attempt
+eco_pipe_signoff  1829 s  ``SIGNOFF PASS srh_pipe_eco: 29 passed``, recorded (setup +21.0 ps,
+                          hold +5.2 ps)
+eco_top_signoff   3586 s  ``SIGNOFF PASS srh_slice_eco: 30 passed``, recorded (setup +24.7 ps,
+                          hold +14.6 ps)
+eco_checks        1860 s  ok: every ECO check passed, and their fail-once tests failed as
+                          they must
+handoff           822 s   FAIL: the views were written; ``make handoff-compare`` missed at
+                          the two reset inputs (pending row ``model_compare``)
+================= ======= ==================================================================
+
+``signoff run --release``, each with its own ``--out``: ``SIGNOFF PASS
+srh_pipe: 29 passed``, ``SIGNOFF PASS srh_pipe_eco: 30 passed``,
+and the runs on ``srh_slice`` and ``srh_slice_eco`` were still running when this was
+written.
+
+The top's route and its repair on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first detailed route went from 7,788 violations to 2,034, 1,645, 81
+and 48, then 45, 8, 5, 9, 4 and 3, and stayed at 1 (once 3) for the last 21 of its 53
+iterations, so it ended with 1 marker; its first stubborn-tile iteration
+took it to 32.7 GB, with a peak of 36.5 GB (21.4 GB in the third run). The repair then read,
+on the extracted wires::
+
+    == 5_2_route slack
+    slow   setup       44.8         0.0
+    fast   hold         4.9         0.0
+    == 5_2_repair pipe input buffers
+    1 pins
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    == 5_2_repair slack
+    fast   hold        14.9         0.0
+    2 added, 0 removed, 0 resized, 0 moved: 2 of 24905 cells (0.01%)
+    detailed route after the repair: 0 DRC markers after the last iteration
+
+The route after the repair went from 61 violations to 19, 18 and 0 in
+four iterations. The frozen slice's sign-off then gave hold +14.9 ps, the
+figure of the repair's session, and setup +44.8 ps; the third run's miss
+(-0.9 ps at FF on an arbiter scan path) is gone. ``make checks``: flat
+setup +44.8 ps at SS and hold +9.2 ps at FF, insertion 496.5 ps and skew
+45.9 ps at SS, bus slack at M4 x 1.12 +121.0 ps, scan flush of 35 chains,
+SLVT pipe 1.31%, top 5.39%, slice 2.00%.
+
+The ECO'd slice
+~~~~~~~~~~~~~~~
+
+The top's ECO changed 47 of 24,907 cells (46 added, 1 resized), 9 of them
+slew buffers. Its repair session read -44.5 ps of hold at FF (-14.0 ps in
+the third run); the sign-off, one corner at a time, passed hold at +14.6
+ps. ``make eco-checks``::
+
+    flat_timing: PASS, worst slack 10.0 ps over 4 sessions
+    clock_tree: PASS, insertion at most 595 ps and skew at most 100 ps at SS, TT, FF
+    slvt_share: PASS, SLVT at most 25% of cells at every level
+
+with list return +182.3 ps, requests +425.9 ps and segment select +216.8
+ps of setup at SS, insertion 514.4 ps and skew 53.1 ps at SS. IR drop
+0.64% VDD and 1.52% VSS at the top, 0.23% and 0.26% in the pipe.
+
+The hand-off comparison
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FAIL func SS resets input setup: model optimistic on 2 ports, by up to 3067.4 ps at ring_rst_n
+   model_compare: FAIL, 1 miss
+
+Every other port stayed within the comparison's 10 ps (the table is in
+the integration notes, "Port budgets"). The resets' bounds are
+``set_max_delay -ignore_clock_latency`` to the synchronizers' first
+stage, which no Liberty model carries.
+
+Run-to-run differences
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``optimize_mirroring`` mirrored 8,082 cells, as in the second
+run (8,079 in the third). The top's databases equal the third run's up to
+``4_1_cts.odb`` and differ from ``4_cts.odb`` on.
+
 Release run of 3a0aef6
 ----------------------
 

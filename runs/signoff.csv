@@ -38,34 +38,34 @@ srh_slice,bench_hdr_per_kcycle,1000
 srh_slice,bench_latency_cycles,9
 srh_slice,bench_workload_end_ns,7343
 srh_slice,bench_workload_start_ns,5343
-srh_slice,cell_area_um2,2941.54
+srh_slice,cell_area_um2,2926.66
 srh_slice,core_area_um2,73672.2
 srh_slice,die_area_um2,76282.6
 srh_slice,excepted_endpoints,371
 srh_slice,exceptions,33
-srh_slice,hold_slack_ns,-0.000885
+srh_slice,hold_slack_ns,0.014886
 srh_slice,max_delays_ns,1
 srh_slice,period_ns,1
-srh_slice,power_mw,130.066
-srh_slice,setup_slack_ns,0.030249
+srh_slice,power_mw,129.731
+srh_slice,setup_slack_ns,0.044844
 srh_slice,synth_cells,6875
 srh_slice,timed_endpoints,24217
-srh_slice,wire_length_um,520262
+srh_slice,wire_length_um,520204
 srh_slice_eco,bench_encap_per_kcycle,1000
 srh_slice_eco,bench_hdr_per_kcycle,1000
 srh_slice_eco,bench_latency_cycles,9
 srh_slice_eco,bench_workload_end_ns,7343
 srh_slice_eco,bench_workload_start_ns,5343
-srh_slice_eco,cell_area_um2,2936.4
+srh_slice_eco,cell_area_um2,2932.97
 srh_slice_eco,core_area_um2,73672.2
 srh_slice_eco,die_area_um2,76282.6
 srh_slice_eco,excepted_endpoints,371
 srh_slice_eco,exceptions,33
-srh_slice_eco,hold_slack_ns,0.013168
+srh_slice_eco,hold_slack_ns,0.014563
 srh_slice_eco,max_delays_ns,1
 srh_slice_eco,period_ns,1
-srh_slice_eco,power_mw,130.531
-srh_slice_eco,setup_slack_ns,0.023934
+srh_slice_eco,power_mw,130.387
+srh_slice_eco,setup_slack_ns,0.024662
 srh_slice_eco,synth_cells,6875
 srh_slice_eco,timed_endpoints,24217
-srh_slice_eco,wire_length_um,519959
+srh_slice_eco,wire_length_um,519975

@@ -48,9 +48,9 @@ handoff           822 s   FAIL: the views were written; ``make handoff-compare``
 ================= ======= ==================================================================
 
 ``signoff run --release``, each with its own ``--out``: ``SIGNOFF PASS
-srh_pipe: 29 passed``, ``SIGNOFF PASS srh_pipe_eco: 30 passed``,
-and the runs on ``srh_slice`` and ``srh_slice_eco`` were still running when this was
-written.
+srh_pipe: 29 passed``, ``SIGNOFF PASS srh_slice: 30 passed``, ``SIGNOFF
+PASS srh_pipe_eco: 30 passed`` and ``SIGNOFF PASS srh_slice_eco: 31
+passed``; those of the two slices ended at 16:44 and 16:38 UTC.
 
 The top's route and its repair on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

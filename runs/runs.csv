@@ -65,6 +65,6 @@ release3_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-27,3a0
 release3_slice_eco,srh_slice_eco,kit-update ECO,,,,,,,2026-12-27,3a0aef6,third release run; 50 of 25049 cells added before detailed routing; the router was killed by the out-of-memory killer while a scratch route of the top ran beside it; not built or signed off
 trial_slice_hold,srh_slice,repair on extracted wires with hold,30.5,0,10.0,0,0,,2026-12-27,e51c7c8,scratch copy of the third release run's routed top (5_route.odb) through route_repair.tcl with hold repair and final.tcl; 9 hold buffers; detailed route 0 markers in 61 min at 4 threads; signoff run --only electrical slack parasitics: all passed but the stale pending row; not recorded
 release4_pipe,srh_pipe,final,33.0,0,2.2,0,0,5858,2026-12-27,31d8758,fourth release run (make signoff on a clean checkout of 31d8758); SIGNOFF PASS srh_pipe (28 passed); recorded; signoff run --release: SIGNOFF PASS (29 passed)
-release4_slice,srh_slice,final,44.8,0,14.9,0,0,52671,2026-12-27,31d8758,fourth release run; detailed route 1 marker after its last iteration (peak 36.5 GB); repair on extracted wires: 1 pipe input buffer and 1 hold buffer (FF hold +4.9 to +14.9 ps in the session); route after the repair 0 markers; SIGNOFF PASS srh_slice (29 passed); worst slew 140.4 ps; IR 0.64% VDD 1.52% VSS; recorded; flat setup +44.8 ps SS, hold +9.2 ps FF; insertion 496.5 ps; skew 45.9 ps; bus at M4 x 1.12 +121.0 ps
+release4_slice,srh_slice,final,44.8,0,14.9,0,0,52671,2026-12-27,31d8758,fourth release run; detailed route 1 marker after its last iteration (peak 36.5 GB); repair on extracted wires: 1 pipe input buffer and 1 hold buffer (FF hold +4.9 to +14.9 ps in the session); route after the repair 0 markers; SIGNOFF PASS srh_slice (29 passed); signoff run --release: SIGNOFF PASS (30 passed); worst slew 140.4 ps; IR 0.64% VDD 1.52% VSS; recorded; flat setup +44.8 ps SS, hold +9.2 ps FF; insertion 496.5 ps; skew 45.9 ps; bus at M4 x 1.12 +121.0 ps
 release4_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-27,31d8758,fourth release run; 1 of 27322 cells (0.00%); one DRT-1231 round in its detailed route; SIGNOFF PASS srh_pipe_eco (29 passed); recorded; signoff run --release: SIGNOFF PASS (30 passed)
-release4_slice_eco,srh_slice_eco,kit-update ECO,24.7,0,14.6,0,0,52677,2026-12-27,31d8758,fourth release run; 47 of 24907 cells changed (46 added, 1 resized; 0.19%); detailed route 0 markers at the first attempt (44 min, 6 threads); SIGNOFF PASS srh_slice_eco (30 passed); worst slew 135.1 ps; IR 0.64% VDD 1.52% VSS; recorded; flat setup +24.7 ps SS, hold +10.0 ps FF; insertion 514.4 ps; skew 53.1 ps; hand-off model comparison misses only at the two resets (3067.4 ps on ring_rst_n)
+release4_slice_eco,srh_slice_eco,kit-update ECO,24.7,0,14.6,0,0,52677,2026-12-27,31d8758,fourth release run; 47 of 24907 cells changed (46 added, 1 resized; 0.19%); detailed route 0 markers at the first attempt (44 min, 6 threads); SIGNOFF PASS srh_slice_eco (30 passed); signoff run --release: SIGNOFF PASS (31 passed); worst slew 135.1 ps; IR 0.64% VDD 1.52% VSS; recorded; flat setup +24.7 ps SS, hold +10.0 ps FF; insertion 514.4 ps; skew 53.1 ps; hand-off model comparison misses only at the two resets (3067.4 ps on ring_rst_n)

@@ -27,9 +27,9 @@ own check stays open.
 | Level | Sign-off in `make signoff` (recorded) | `signoff run --release` |
 |---|---|---|
 | `srh_pipe` | `SIGNOFF PASS srh_pipe` (28 passed) | `SIGNOFF PASS srh_pipe` (29 passed) |
-| `srh_slice` | `SIGNOFF PASS srh_slice` (29 passed) | running when this was written |
+| `srh_slice` | `SIGNOFF PASS srh_slice` (29 passed) | `SIGNOFF PASS srh_slice` (30 passed) |
 | `srh_pipe_eco` | `SIGNOFF PASS srh_pipe_eco` (29 passed) | `SIGNOFF PASS srh_pipe_eco` (30 passed) |
-| `srh_slice_eco` | `SIGNOFF PASS srh_slice_eco` (30 passed) | running when this was written |
+| `srh_slice_eco` | `SIGNOFF PASS srh_slice_eco` (30 passed) | `SIGNOFF PASS srh_slice_eco` (31 passed) |
 
 The third run's hold miss in the frozen slice (-0.9 ps at FF) is closed:
 the top's repair on extracted wires (commit e51c7c8) added one hold

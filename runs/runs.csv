@@ -47,24 +47,24 @@ pipe_holdeco_1,srh_pipe,hold ECO,,,,,,,2026-12-26,76298e0,first hold ECO in the 
 pipe_final_5,srh_pipe,final,39.6,0,0.3,0,0,5858.8,2026-12-26,76298e0,hold ECO in the chain (193 cells); inputs at zero hold margin; SIGNOFF PASS srh_pipe (28 passed); recorded
 pipe_eco_2,srh_pipe_eco,kit-update ECO,28.1,0,4.0,0,0,5859.5,2026-12-26,aa1282f,8 of 27332 cells (0.03%); route 75 min at 4 threads; SIGNOFF PASS srh_pipe_eco (29 passed); recorded
 slice_grt_5,srh_slice,global route,1.1,0,18.1,0,,,2026-12-26,4590944,rebuilt on the pipe with its hold ECO; RSZ-0064 hold not within margin everywhere; 3253 hold cells at the tree
-slice_final_4,srh_slice,final,-18.6,-18.6,-2.8,0,0,52725.9,2026-12-26,4590944,sign-off fails setup at u_pipe0/hdr_valid, hold on pipe 1's requests and one pipe input's slew (150.6 ps); flat hold -13.8 ps; insertion 516.1 ps; skew 68.7 ps; recorded
+slice_final_4,srh_slice,final,-18.6,-18.6,-2.8,0,0,52725.9,2026-12-26,4590944,"sign-off fails setup at u_pipe0/hdr_valid, hold on pipe 1's requests and one pipe input's slew (150.6 ps); flat hold -13.8 ps; insertion 516.1 ps; skew 68.7 ps; recorded"
 slice_eco_2,srh_slice_eco,kit-update ECO,8.4,0,11.9,0,0,52730.3,2026-12-26,aa1282f,52 of 25430 cells (0.20%); flat under the updated kit setup +33.1 ps and hold +7.3 ps; SIGNOFF PASS srh_slice_eco (30 passed); recorded
 release_pipe,srh_pipe,final,33.0,0,2.2,0,0,5857.8,2026-12-26,1906260,make signoff on a clean checkout; SIGNOFF PASS srh_pipe (28 passed); recorded; signoff run --release: SIGNOFF PASS (29 passed)
-release_slice,srh_slice,final,38.4,0,5.6,0,0,52690.5,2026-12-26,1906260,make signoff on a clean checkout; SIGNOFF PASS srh_slice (29 passed); recorded; flat setup +38.4 ps SS, hold +5.6 ps FF; insertion 533.2 ps; skew 82.4 ps; signoff run --release: SIGNOFF PASS (30 passed)
+release_slice,srh_slice,final,38.4,0,5.6,0,0,52690.5,2026-12-26,1906260,"make signoff on a clean checkout; SIGNOFF PASS srh_slice (29 passed); recorded; flat setup +38.4 ps SS, hold +5.6 ps FF; insertion 533.2 ps; skew 82.4 ps; signoff run --release: SIGNOFF PASS (30 passed)"
 release_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,,2026-12-26,1906260,make signoff on a clean checkout; 1 of 27322 cells (0.00%); SIGNOFF PASS srh_pipe_eco (29 passed); recorded; signoff run --release: SIGNOFF PASS (30 passed)
 release_slice_eco,srh_slice_eco,kit-update ECO,21.7,0,12.2,0,0,52694,2026-12-26,1906260,make signoff on a clean checkout; 35 of 25105 cells (0.14%); SIGNOFF FAIL srh_slice_eco (29 passed; failed: electrical): slew 443.7 ps at place8768/A and 438.6 ps at hold22726/Y against 320 ps; recorded
 trial_slice_eco,srh_slice_eco,kit-update ECO,20.7,0,13.0,0,0,,2026-12-26,83150df,scratch copy of the release build with the ECO's second repair_design pass; 40 of 25105 cells (0.16%); SIGNOFF PASS srh_slice_eco (30 passed; lock not applicable); not recorded
 release2_pipe,srh_pipe,final,33.0,0,2.2,0,0,5858,2026-12-26,251a29e,second release run (make signoff on a clean checkout of 8496680; again on the same build after the top's fix); SIGNOFF PASS srh_pipe (28 passed) in both invocations; recorded; signoff run --release: SIGNOFF PASS (29 passed)
-release2_slice,srh_slice,final,49.6,0,8.2,0,0,52676,2026-12-26,251a29e,second release run; top rebuilt by make top-gds after 251a29e; SIGNOFF FAIL srh_slice (28 passed; failed: electrical): slew 161.1 ps at u_pipe1/lst_list[284] against 150 ps; recorded; flat setup +50.0 ps SS, hold +8.2 ps FF; insertion 518.8 ps; skew 66.5 ps
+release2_slice,srh_slice,final,49.6,0,8.2,0,0,52676,2026-12-26,251a29e,"second release run; top rebuilt by make top-gds after 251a29e; SIGNOFF FAIL srh_slice (28 passed; failed: electrical): slew 161.1 ps at u_pipe1/lst_list[284] against 150 ps; recorded; flat setup +50.0 ps SS, hold +8.2 ps FF; insertion 518.8 ps; skew 66.5 ps"
 release2_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-26,251a29e,second release run; 1 of 27322 cells (0.00%); SIGNOFF PASS srh_pipe_eco (29 passed) in both invocations; recorded; signoff run --release: SIGNOFF PASS (30 passed)
 release2_slice_eco,srh_slice_eco,kit-update ECO,23.9,0,13.2,0,0,52681,2026-12-26,251a29e,second release run; 39 of 24950 cells added (0.16%); worst slew 135.6 ps; IR 0.59% VDD 1.52% VSS; SIGNOFF PASS srh_slice_eco (30 passed); recorded; signoff run --release: SIGNOFF PASS (31 passed)
 trial_slice_repair,srh_slice,repair on extracted wires,50.1,0,8.3,0,0,52676,2026-12-27,3a0aef6,scratch copy of the second release run's routed top (5_route.odb) through route_repair.tcl and final.tcl; 2 pipe inputs buffered (161.1 and 142.9 ps); detailed route 0 markers in 43 min at 7 threads; signoff run --only electrical slack parasitics: all passed; worst slew 133.2 ps at u_pipe3/lst_list[51]; not recorded
 release3_pipe,srh_pipe,final,33.0,0,2.2,0,0,5858,2026-12-27,3a0aef6,third release run (make signoff on a clean checkout of 3a0aef6); databases equal to the second run's byte for byte; SIGNOFF PASS srh_pipe (28 passed); recorded; signoff run --release: SIGNOFF PASS (29 passed)
-release3_slice,srh_slice,final,30.2,0,-0.9,0,0,52686,2026-12-27,3a0aef6,third release run; repair on extracted wires buffered 1 pipe input (149.5 ps); SIGNOFF FAIL srh_slice (28 passed; failed: slack): hold -0.9 ps at FF on the arbiter scan path slot_policy[26] to occupied[2]/SI; worst slew 140.1 ps; IR 1.52%; recorded; flat setup +44.5 ps SS, hold -0.9 ps FF; insertion 531.7 ps; skew 82.5 ps
+release3_slice,srh_slice,final,30.2,0,-0.9,0,0,52686,2026-12-27,3a0aef6,"third release run; repair on extracted wires buffered 1 pipe input (149.5 ps); SIGNOFF FAIL srh_slice (28 passed; failed: slack): hold -0.9 ps at FF on the arbiter scan path slot_policy[26] to occupied[2]/SI; worst slew 140.1 ps; IR 1.52%; recorded; flat setup +44.5 ps SS, hold -0.9 ps FF; insertion 531.7 ps; skew 82.5 ps"
 release3_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-27,3a0aef6,third release run; 1 of 27322 cells (0.00%); SIGNOFF PASS srh_pipe_eco (29 passed); recorded; signoff run --release: SIGNOFF PASS (30 passed)
 release3_slice_eco,srh_slice_eco,kit-update ECO,,,,,,,2026-12-27,3a0aef6,third release run; 50 of 25049 cells added before detailed routing; the router was killed by the out-of-memory killer while a scratch route of the top ran beside it; not built or signed off
 trial_slice_hold,srh_slice,repair on extracted wires with hold,30.5,0,10.0,0,0,,2026-12-27,e51c7c8,scratch copy of the third release run's routed top (5_route.odb) through route_repair.tcl with hold repair and final.tcl; 9 hold buffers; detailed route 0 markers in 61 min at 4 threads; signoff run --only electrical slack parasitics: all passed but the stale pending row; not recorded
 release4_pipe,srh_pipe,final,33.0,0,2.2,0,0,5858,2026-12-27,31d8758,fourth release run (make signoff on a clean checkout of 31d8758); SIGNOFF PASS srh_pipe (28 passed); recorded; signoff run --release: SIGNOFF PASS (29 passed)
-release4_slice,srh_slice,final,44.8,0,14.9,0,0,52671,2026-12-27,31d8758,fourth release run; detailed route 1 marker after its last iteration (peak 36.5 GB); repair on extracted wires: 1 pipe input buffer and 1 hold buffer (FF hold +4.9 to +14.9 ps in the session); route after the repair 0 markers; SIGNOFF PASS srh_slice (29 passed); signoff run --release: SIGNOFF PASS (30 passed); worst slew 140.4 ps; IR 0.64% VDD 1.52% VSS; recorded; flat setup +44.8 ps SS, hold +9.2 ps FF; insertion 496.5 ps; skew 45.9 ps; bus at M4 x 1.12 +121.0 ps
+release4_slice,srh_slice,final,44.8,0,14.9,0,0,52671,2026-12-27,31d8758,"fourth release run; detailed route 1 marker after its last iteration (peak 36.5 GB); repair on extracted wires: 1 pipe input buffer and 1 hold buffer (FF hold +4.9 to +14.9 ps in the session); route after the repair 0 markers; SIGNOFF PASS srh_slice (29 passed); signoff run --release: SIGNOFF PASS (30 passed); worst slew 140.4 ps; IR 0.64% VDD 1.52% VSS; recorded; flat setup +44.8 ps SS, hold +9.2 ps FF; insertion 496.5 ps; skew 45.9 ps; bus at M4 x 1.12 +121.0 ps"
 release4_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-27,31d8758,fourth release run; 1 of 27322 cells (0.00%); one DRT-1231 round in its detailed route; SIGNOFF PASS srh_pipe_eco (29 passed); recorded; signoff run --release: SIGNOFF PASS (30 passed)
-release4_slice_eco,srh_slice_eco,kit-update ECO,24.7,0,14.6,0,0,52677,2026-12-27,31d8758,fourth release run; 47 of 24907 cells changed (46 added, 1 resized; 0.19%); detailed route 0 markers at the first attempt (44 min, 6 threads); SIGNOFF PASS srh_slice_eco (30 passed); signoff run --release: SIGNOFF PASS (31 passed); worst slew 135.1 ps; IR 0.64% VDD 1.52% VSS; recorded; flat setup +24.7 ps SS, hold +10.0 ps FF; insertion 514.4 ps; skew 53.1 ps; hand-off model comparison misses only at the two resets (3067.4 ps on ring_rst_n)
+release4_slice_eco,srh_slice_eco,kit-update ECO,24.7,0,14.6,0,0,52677,2026-12-27,31d8758,"fourth release run; 47 of 24907 cells changed (46 added, 1 resized; 0.19%); detailed route 0 markers at the first attempt (44 min, 6 threads); SIGNOFF PASS srh_slice_eco (30 passed); signoff run --release: SIGNOFF PASS (31 passed); worst slew 135.1 ps; IR 0.64% VDD 1.52% VSS; recorded; flat setup +24.7 ps SS, hold +10.0 ps FF; insertion 514.4 ps; skew 53.1 ps; hand-off model comparison misses only at the two resets (3067.4 ps on ring_rst_n)"

@@ -35,7 +35,10 @@ The third run's hold miss in the frozen slice (-0.9 ps at FF) is closed:
 the top's repair on extracted wires (commit e51c7c8) added one hold
 buffer, and the frozen slice passed with hold +14.9 ps and setup +44.8
 ps. `make checks` and `make eco-checks` passed every check, and the
-kit's and the ECO checks' fail-once tests failed as they must. The RTL is
+kit's and the ECO checks' fail-once tests failed as they must; their
+`clock_slew` check reported N/A, as in every run, because no SDC of the
+design sets a clock-path slew limit (the sign-off's slew items cover
+every pin, clock pins too, against Liberty's and the SDC's limits). The RTL is
 frozen at commit e3add07. CI (`make ci`) passed, 10 of 10, on a fresh
 clone of commit fcaa73a (`.ci/run` with an empty HOME), whose flow and
 checks are those of 31d8758; later commits change documents only.

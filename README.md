@@ -39,9 +39,10 @@ kit's and the ECO checks' fail-once tests failed as they must; their
 `clock_slew` check reported N/A, as in every run, because no SDC of the
 design sets a clock-path slew limit (the sign-off's slew items cover
 every pin, clock pins too, against Liberty's and the SDC's limits). The RTL is
-frozen at commit e3add07. CI (`make ci`) passed, 10 of 10, on a fresh
-clone of commit fcaa73a (`.ci/run` with an empty HOME), whose flow and
-checks are those of 31d8758; later commits change documents only.
+frozen at commit e3add07. CI (`make ci`) passed, 10 of 10, on fresh
+clones of commits fcaa73a and c75f015 (`.ci/run` with an empty HOME),
+whose flow and checks are those of 31d8758; later commits change
+documents only.
 
 ## Targets and results
 

@@ -74,7 +74,7 @@ step eco_top_signoff bash -c "$(declare -f after verdict); out=$out; after eco_t
 # The ECO checks' fail-once tests edit copies of both ECO'd databases, so they
 # wait for the top's ECO
 step eco_checks bash -c "$(declare -f after); out=$out; after eco_top && make eco-checks eco-selftest"
-step handoff bash -c "$(declare -f after); out=$out; after eco_top && make handoff handoff-compare"
+step handoff bash -c "$(declare -f after); out=$out; after eco_top && make handoff handoff-compare handoff-selftest"
 wait
 
 # Summary

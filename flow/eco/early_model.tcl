@@ -1,4 +1,4 @@
-# Early companions and derated checks for write_timing_model libraries
+# Early companions, derated checks and carried path bounds for write_timing_model libraries
 
 # The writer builds each clock-to-output arc from the latest path alone, so a
 # model read for hold gives a short path's output too late. The early copy
@@ -274,4 +274,135 @@ proc derate_checks {lib sdc} {
   close $file
   puts "derate_checks: $lib, $changed checks raised by the derates of $sdc, largest by\
     [format %.1f $largest] ps ($largest_at), $kept without a path kept as they are"
+}
+
+# The writer times an input bounded by set_max_delay -ignore_clock_latency as
+# a setup check against its clock, so a chip would be asked for the clock
+# period less the internal clock latency instead of the bound (the resets:
+# 1000 ps to the first synchronizer stage, against a 1000 ps clk and a
+# 4000 ps ring_clk period). Each such input's setup constraint is replaced
+# by the period less its slack under the bound, measured with the
+# constraints' derates, from an input delay of 0 and with no clock
+# uncertainty: a chip that times the pin against the related clock's edge at
+# the slice's clock pin, at that period, then has the bound's slack less its
+# own uncertainty. The library is rewritten in place.
+proc carry_path_bounds {lib sdc} {
+  set file [open $lib]
+  set lines [split [read $file] \n]
+  close $file
+
+  # Inputs with a setup check, and the clock of each related pin
+  set clock_of [dict create]
+  foreach clock [get_clocks *] {
+    dict set clock_of [get_full_name [get_property $clock sources]] $clock
+  }
+  set checked [dict create]
+  set pin ""
+  set related ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*timing_type : setup_rising;} $line]} {
+      if {![dict exists $clock_of $related]} {
+        error "carry_path_bounds: $pin is checked against $related, which has no clock"
+      }
+      dict set checked $pin $related
+    }
+  }
+
+  # The bounds on inputs, and the SDC's derates and uncertainties, a command at a time
+  set file [open $sdc]
+  set text [string map [list \\\n " "] [read $file]]
+  close $file
+  set bounds [dict create]
+  set derates {}
+  set uncertainties {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_timing_derate\M} $line]} {
+      lappend derates $line
+    } elseif {[regexp {^\s*set_clock_uncertainty\M} $line]} {
+      lappend uncertainties $line
+    } elseif {[regexp {^\s*set_max_delay\s+(\S+)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+\{?([^\]\}]+?)\}?\]} \
+                 $line -> bound port]} {
+      if {![dict exists $checked $port]} {
+        error "carry_path_bounds: $port has a bound in $sdc and no setup check in $lib"
+      }
+      dict set bounds $port [dict create bound $bound]
+    }
+  }
+  if {[dict size $bounds] == 0} {
+    error "carry_path_bounds: $sdc bounds no input with set_max_delay -ignore_clock_latency"
+  }
+  if {[llength $derates] == 0 || [llength $uncertainties] == 0} {
+    error "carry_path_bounds: $sdc sets no derate or no clock uncertainty"
+  }
+
+  # Slack under each bound, derated, without uncertainty, from an input delay of 0
+  foreach line $derates {
+    uplevel #0 $line
+  }
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set constraints [dict create]
+  dict for {port entry} $bounds {
+    set clock [dict get $clock_of [dict get $checked $port]]
+    set period [get_property $clock period]
+    unset_input_delay [get_ports $port]
+    set_input_delay 0 -clock $clock [get_ports $port]
+    foreach rf {rise fall} {
+      set slack [get_property [get_ports $port] slack_max_$rf]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        error "carry_path_bounds: $port has no $rf path under its bound"
+      }
+      dict set constraints $port $rf [expr {$period - $slack}]
+    }
+    puts "carry_path_bounds: $port bound [dict get $entry bound] ps, [get_name $clock] period $period ps,\
+      slack under the bound [format %.2f [expr {$period - [dict get $constraints $port rise]}]] ps rise,\
+      [format %.2f [expr {$period - [dict get $constraints $port fall]}]] ps fall"
+  }
+  foreach line $uncertainties {
+    uplevel #0 $line
+  }
+  unset_timing_derate
+
+  # The library with each bounded input's setup constraints replaced
+  set out {}
+  set pin ""
+  set type ""
+  set table ""
+  set changed [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> name]} {
+      set table $name
+    } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+      if {$type eq "setup_rising" && [dict exists $constraints $pin]} {
+        set value [format %.5f [dict get $constraints $pin $table]]
+        set old [split $values ,]
+        puts "carry_path_bounds: $pin $table setup [string trim [lindex $old 0]] -> $value ps"
+        set line "$head[join [lrepeat [llength $old] $value] ,]$tail"
+        dict set changed $pin $table 1
+      }
+      set table ""
+    }
+    lappend out $line
+  }
+  dict for {port entry} $bounds {
+    foreach rf {rise fall} {
+      if {![dict exists $changed $port $rf]} {
+        error "carry_path_bounds: no $rf setup constraint of $port in $lib"
+      }
+    }
+  }
+  set file [open $lib w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts "carry_path_bounds: $lib, [dict size $bounds] bounded inputs carried ([join [dict keys $bounds] {, }])"
 }

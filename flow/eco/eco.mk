@@ -281,6 +281,38 @@ handoff-compare: handoff
 		--slice-early-lib '$(HANDOFF_SLICE)/srh_slice_{corner}_early.lib' --liberty-dir $(ECO_KIT)/lib/NLDM \
 		--out $(HANDOFF_DIR)/model_compare
 
+# Fail-once test of the comparison: the slice's SS and FF models written
+# without the reset bounds (HANDOFF_BOUNDS=off), which the comparison must
+# find optimistic at the resets
+HANDOFF_SELFTEST = build/handoff_selftest
+HANDOFF_SELFTEST_VERDICT = resets input setup: model optimistic
+
+.PHONY: handoff-selftest
+handoff-selftest: handoff
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/srh_slice $(HANDOFF_SELFTEST)/logs
+	cp $(HANDOFF_SLICE)/srh_slice.spef $(HANDOFF_SELFTEST)/srh_slice/srh_slice.spef
+	for corner in SS FF; do \
+		HANDOFF_BOUNDS=off ECO_VIEW=$$corner ECO_HANDOFF=$(HANDOFF_SELFTEST)/srh_slice $(ECO_TOP_ENV) \
+			ECO_PIPE_VIEWS=$(HANDOFF_PIPE) $(ECO_OPENROAD) -log $(HANDOFF_SELFTEST)/logs/slice_$$corner.log \
+			flow/eco/handoff.tcl || exit 1; \
+	done
+	@log=$(HANDOFF_SELFTEST)/logs/model_compare.log; \
+	if python3 scripts/model_compare.py --top-netlist $(ECO_TOP)/6_final.v --pipe-netlist $(ECO_PIPE)/6_final.v \
+		--pipe-spef $(HANDOFF_PIPE)/srh_pipe.spef --top-spef $(HANDOFF_SLICE)/srh_slice.spef \
+		--slice-lib '$(HANDOFF_SELFTEST)/srh_slice/srh_slice_{corner}.lib' \
+		--slice-early-lib '$(HANDOFF_SELFTEST)/srh_slice/srh_slice_{corner}_early.lib' \
+		--liberty-dir $(ECO_KIT)/lib/NLDM --out $(HANDOFF_SELFTEST)/model_compare > $$log 2>&1; then \
+		echo "FAIL model_compare_bounds: the comparison passed models without the reset bounds" | tee $$log.status; \
+		exit 1; \
+	elif grep -q -- '$(HANDOFF_SELFTEST_VERDICT)' $$log; then \
+		echo "PASS model_compare_bounds: failed as it must, $$(grep -m1 -- '$(HANDOFF_SELFTEST_VERDICT)' $$log)" \
+			| tee $$log.status; \
+	else \
+		echo "FAIL model_compare_bounds: failed, but not with '$(HANDOFF_SELFTEST_VERDICT)' (see $$log)" \
+			| tee $$log.status; \
+		exit 1; \
+	fi
+
 # Picture of the ECO'd slice for the README
 .PHONY: eco-top-image
 eco-top-image: eco-top-checks

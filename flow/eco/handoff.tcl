@@ -50,8 +50,14 @@ set late $handoff/${design}_$handoff_view.lib
 write_timing_model -library_name ${design}_$handoff_view -cell_name $design $late
 puts "handoff: $late"
 
-# Early companion and derated checks
+# Early companion, derated checks and the reset bounds. HANDOFF_BOUNDS=off
+# leaves the bounds out, for the comparison's fail-once test only.
 set arrivals [early_arrivals $late]
 derate_checks $late $model_sdc
+if {[info exists ::env(HANDOFF_BOUNDS)] && $::env(HANDOFF_BOUNDS) eq "off"} {
+  puts "handoff: path bounds left out of $late (HANDOFF_BOUNDS=off)"
+} else {
+  carry_path_bounds $late $model_sdc
+}
 write_early_model $late $handoff/${design}_${handoff_view}_early.lib $arrivals
 file delete $model_sdc

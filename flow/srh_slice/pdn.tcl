@@ -30,7 +30,13 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
 
 add_pdn_connect -grid core -layers {M1 M2}
 # The stack holds a V6 cut like the M6 to M7 connections, so it takes their pitch.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
+# One cut a level: a stack as wide as the M7 strap leaves a 0.51 um M3 pad on
+# every rail under it, which closes about five of the vertical M3 tracks
+# under each strap (one strap every 2.592 um), and 43 of the 45 markers left
+# after the top's last guides iteration were M3 signal wires against those
+# pads. A one-cut pad is 0.04 um wide. Each stack carries a few uA of the
+# top's cells, so its 66 ohm from M2 to M7 adds little drop.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch -max_columns 1
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

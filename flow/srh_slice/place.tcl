@@ -29,7 +29,10 @@ source flow/srh_slice/bus_repeaters.tcl
 repair_design
 source flow/srh_slice/scan_repeaters.tcl
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in the installed OpenROAD it mirrors a different set
+# of cells from one run to the next at the same thread count (8,079 and 8,082
+# after the tree in two builds of the same inputs), and its gain here was 0.3%
+# of wirelength at placement and 0.4% after the tree.
 run_strict check_placement check_placement -verbose
 global_connect
 

@@ -4,13 +4,28 @@
 # hand-off views. Independent steps run side by side, about 15 cores at most.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+if [ ! -x /usr/bin/time ]; then
+  echo "signoff.sh: /usr/bin/time (GNU time) is needed to measure each step's peak memory" >&2
+  exit 1
+fi
 out=build/signoff
 mkdir -p "$out/logs"
 rm -f "$out"/logs/*.status
 order=()
 
+# The largest process of a step, in GB, from GNU time's last line
+peak() {
+  local kb
+  kb=$(tail -1 "$out/logs/$1.rss" 2>/dev/null)
+  if [[ $kb =~ ^[0-9]+$ ]]; then
+    awk -v kb="$kb" 'BEGIN { printf "peak %.1f GB", kb / 1048576 }'
+  else
+    echo "peak not measured"
+  fi
+}
+
 # One step in the background: its log in build/signoff/logs, its result in a
-# status file that the summary reads
+# status file that the summary reads, with the step's peak memory
 step() {
   local name=$1
   shift
@@ -18,10 +33,12 @@ step() {
   (
     start=$SECONDS
     echo "== $name" >"$out/logs/$name.log"
-    if "$@" >>"$out/logs/$name.log" 2>&1; then
-      echo "ok   $name ($((SECONDS - start)) s)" | tee "$out/logs/$name.status"
+    # GNU time gives the largest resident size of any one process of the step
+    if /usr/bin/time -f "%M" -o "$out/logs/$name.rss" "$@" >>"$out/logs/$name.log" 2>&1; then
+      echo "ok   $name ($((SECONDS - start)) s, $(peak "$name"))" | tee "$out/logs/$name.status"
     else
-      echo "FAIL $name ($((SECONDS - start)) s), log $out/logs/$name.log" | tee "$out/logs/$name.status"
+      echo "FAIL $name ($((SECONDS - start)) s, $(peak "$name")), log $out/logs/$name.log" \
+        | tee "$out/logs/$name.status"
     fi
   ) &
 }

@@ -116,7 +116,31 @@ Both resets are asserted together at power-up. Each must be held low for
 at least 32 ns (eight ``ring_clk`` cycles) with both clocks running. The
 sequence after release is in "Cremona-SRH interface", Resets. ``rst_n``
 and ``ring_rst_n`` reach only the first stage of their synchronizers, with
-a bound of one ``clk`` period from the pin and no hold check.
+a bound of one ``clk`` period (1000 ps) from the pin, without clock
+latency, and no hold check.
+
+The slice's models carry that bound in each reset's setup constraint
+against its related clock, at the period they assume: 1000 ps for
+``rst_n`` against ``clk`` and 4000 ps for ``ring_rst_n`` against
+``ring_clk`` (Timing models). For an asynchronous reset source, the
+chip's SDC must bound the path to each reset pin with ``set_max_delay``
+of that period and ``-ignore_clock_latency``, and no hold check:
+
+.. code-block:: tcl
+
+   set_max_delay 1000 -ignore_clock_latency -to [get_pins u_slice/rst_n]
+   set_max_delay 4000 -ignore_clock_latency -to [get_pins u_slice/ring_rst_n]
+   set_false_path -hold -to [get_pins {u_slice/rst_n u_slice/ring_rst_n}]
+
+OpenSTA then subtracts the model's setup constraint from the bound and
+leaves the slice's own 1000 ps less its internal path. With these three
+commands on the SS model in a one-instance wrapper, from an input delay of
+0, OpenSTA gave 967.25 ps of slack on ``rst_n`` and 962.91 ps on
+``ring_rst_n``, the slacks under the slice's own bounds measured inside
+it (run record "Reset bounds in the slice's models"). A chip that instead times a reset as a setup check
+against the related clock must not credit the clock latency at the
+slice's clock pin, which the bound does not allow; its own setup
+uncertainty then makes the check pessimistic by that much.
 
 Port budgets
 ------------
@@ -155,6 +179,18 @@ slice with its extracted wires and the pipes' own hand-off models inside
   0 with and without them and add the loss of the port's worst slack to
   its setup and hold. That added up to 38.0 ps of setup at SS
   (``ring_in_frame[78]``).
+* The resets' bounds are carried in their setup constraints. Flat timing
+  bounds ``rst_n`` and ``ring_rst_n`` with ``set_max_delay 1000
+  -ignore_clock_latency`` to their synchronizers' first stage, and the
+  writer would time them as setup checks against their clocks instead
+  (from 414 ps below the clock edge, because the synchronizers are clocked
+  late). Each reset's setup constraint is therefore the related clock's
+  period less the slack under the bound, measured with the derates from an
+  input delay of 0 and with no clock uncertainty: the period less the
+  bound, plus the pin-to-flop delay and the flop's setup. At SS that is
+  32.8 ps on ``rst_n`` (period 1000 ps, ``clk``) and 3037.1 ps on
+  ``ring_rst_n`` (period 4000 ps, ``ring_clk``), rise; no internal clock
+  latency is left in either.
 * ``srh_slice_<corner>_early.lib`` is its early companion, for hold. The
   writer keeps one clock-to-output arc a pin, taken from the latest path,
   so a shorter path to the same output is lost. Inside the pipe the
@@ -185,16 +221,21 @@ Interface       Setup at SS    Hold at FF
 ``ring_out_*``  -6.3           -1.7
 ``scan_in``     false path     +1.1
 ``scan_out``    -15.0          -2.0
+resets          -20.4          no hold check
 =============== ============== ==============
 
 These are from ``make handoff-compare`` in the fourth release run (commit
-31d8758). Port by port, no input or output is optimistic by more than the
-comparison's 10 ps, except the two resets. Their bounds are
-``set_max_delay -ignore_clock_latency`` to the synchronizers' first stage,
-which no Liberty model carries, so the model times them as setup arcs
-against their clock's period (3067.4 ps optimistic on ``ring_rst_n``).
-The chip must keep the 1000 ps bound from each reset pin in its own SDC.
-That one miss keeps the comparison open.
+31d8758), and the resets' row from the same comparison of models written
+from that run's databases by the generator that carries the reset bounds
+(run record "Reset bounds in the slice's models"); every other figure of
+that comparison was the same. Port by port, no input or output is
+optimistic by more than the comparison's 10 ps. The resets' models are
+pessimistic by 20.4 ps on ``rst_n`` at SS (12.9 ps on ``ring_rst_n``),
+because the wrapper's setup check subtracts the 30 ps clock uncertainty,
+which the flat bound does not, less the pin's slower driven edge flat.
+Models written without the bounds read 3067.4 ps optimistic on
+``ring_rst_n``, and the comparison fails them (``make
+handoff-selftest``).
 
 The models differ from flat timing in these other ways:
 

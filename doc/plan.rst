@@ -298,23 +298,61 @@ taps and macros) must stay under 8% at each level
 Sizes
 -----
 
-The counts below come from the first full-size synthesis and placement
+The first counts came from the first full-size synthesis and placement
 (``make pipe-place`` on commit 13a33c3 and ``make top-place`` on commit
-4a94e6a). Cells include taps and the top's port buffers, and leave out the
-SRAMs.
+4a94e6a), with taps and the top's port buffers and without the SRAMs:
 
 ========== ================ ================ =================
-Level      Synthesis cells  Placed cells     Planned
+Level      Synthesis cells  Placed cells     First plan
 ========== ================ ================ =================
 pipe       19,940           21,623           24,000
 top (own)  6,875            14,498           12,000
 all levels 86,635           100,990          108,000
 ========== ================ ================ =================
 
-The pipe has 7,827 flops, 29% of its cells at placement, because the
-window and the rewrite are carried through ten stages. The top's own count
-is mostly its 6,830 port buffers and 3,834 taps, which matches the review's
-estimate (DR-11), so the planned top size stands.
+The routed and ECO'd design of the fourth release run (commit 31d8758)
+has more, by class (``scripts/cell_classes.py`` on the ECO'd databases of
+that run; taps and SRAMs included, fill and decap left out). The clock
+tree is the clock gates and every buffer or inverter on a clock net; logic
+holds the synthesized gates with their inverters and the timing repair's
+buffers:
+
+========================== ========== ========== ==================
+Class                      Pipe       Top (own)  Slice (4 pipes + top)
+========================== ========== ========== ==================
+Logic                      11,042     4,858      49,026
+Flops                      7,827      1,561      32,869
+Clock tree                 383        393        1,925
+Port buffers               2,114      6,793      15,249
+Hold and delay cells       3,869      4,117      19,593
+Repeaters and fanout trees 529        3,262      5,378
+Taps                       1,557      3,961      10,189
+SRAMs                      2          4          12
+Pipe instances                        4          4
+Total                      27,323     24,953     134,245
+========================== ========== ========== ==================
+
+Against the first plan the slice is 26,245 cells over (134,245 against
+108,000). Three classes give most of it. Hold and delay cells are 19,593
+(15% of the slice): 3,869 in each pipe and 4,117 at the top, none of
+them in the first estimate. At the top, the loads that the hold chains
+reach are mostly the input port buffers, then the arbiter's and the
+ring's list registers (``lst_list``, ``commit_list``, the queues); in
+the pipe, mostly synthesized logic, then the input port buffers of
+``hdr_data`` and ``lst_list``. The top's bus and scan repeaters and
+fanout trees are 3,262 against none planned.
+Port buffers (15,249) and taps (10,189) were in the first estimate. The
+planned sizes are therefore corrected to the release run's counts: about
+27,300 cells a pipe and 25,000 at the top, about 134,000 for the slice,
+of which the hold and delay cells are the first to recover.
+
+========== ================ =================
+Level      First plan       Corrected plan
+========== ================ =================
+pipe       24,000           27,300
+top (own)  12,000           25,000
+slice      108,000          134,200
+========== ================ =================
 
 ``CONTAINERS`` stays at 3. The slice lands 6.5% under the planned 108,000
 cells with three containers, and two containers would remove 256 bits from

@@ -334,6 +334,30 @@ its reset gate removed from the pipe netlist passed, because there its
 next-state logic loads 0 in the first reset cycle. The RTL expression keeps
 it unknown, which is why the fail-once test uses the RTL.
 
+Hand-off models, builds and cell classes
+----------------------------------------
+
+``scripts/model_compare.py`` (``make handoff-compare``) times every port
+of the slice through its Liberty models and flat, at SS and FF, and fails
+where a model is optimistic by more than 10 ps ("Cremona-SRH integration
+notes", Timing models). ``make handoff-selftest`` writes the SS and FF
+models without the reset bounds and expects the comparison to fail with
+``resets input setup: model optimistic``; ``--fault setup``, ``arc``,
+``pin``, ``budget`` and ``early`` make other faults in memory.
+
+``scripts/compare_builds.py A B`` compares two builds of the top, stage by
+stage, byte for byte (the synthesized netlist without its source
+attributes, which hold the checkout's path), names the first stage that
+differs and shows the placer's and repairs' log lines where they differ.
+A missing stage file fails. With ``--fault`` it compares a build with
+itself after flipping a byte of the last stage, and must fail.
+
+``scripts/cell_classes.py`` counts a database's cells by master and by the
+step that made them (logic, flops, clock tree, port buffers, hold and
+delay cells, repeaters and fanout trees, taps, SRAMs). A buffer or
+inverter whose name no step of the flow gives is a failure; ``--fault``
+renames one port buffer and must fail.
+
 Running them
 ------------
 

@@ -75,17 +75,19 @@ step eco_pipe bash -c "$(declare -f after); out=$out; after pipe_layout &&
   make eco-pipe-gds eco-pipe-views eco-pipe-checks"
 wait
 
-# Top sign-off, own checks of the frozen levels, top ECO and pipe ECO sign-off
+# Top sign-off, top ECO and pipe ECO sign-off. The top's ECO route is the
+# heaviest step here (19.5 GB in the fourth release run), so the own checks'
+# flat sessions wait for the next group.
 step top_signoff bash -c "$(declare -f after verdict); out=$out; after top_layout && verdict srh_slice"
-step checks bash -c "$(declare -f after); out=$out; after top_layout &&
-  make checks && make kit-selftest kit-banned kit-margins"
 step eco_top bash -c "$(declare -f after); out=$out; after top_layout eco_pipe &&
   make eco-top-gds eco-top-checks ECO_THREADS=6"
 step eco_pipe_signoff bash -c "$(declare -f after verdict); out=$out; after eco_pipe &&
   verdict srh_pipe_eco ${eco_paths[*]}"
 wait
 
-# Top ECO sign-off, own checks of the ECO'd levels and the hand-off views
+# Top ECO sign-off, own checks of both the frozen and the ECO'd levels and the hand-off views
+step checks bash -c "$(declare -f after); out=$out; after top_layout &&
+  make checks && make kit-selftest kit-banned kit-margins"
 step eco_top_signoff bash -c "$(declare -f after verdict); out=$out; after eco_top eco_pipe_signoff &&
   verdict srh_slice_eco ${eco_top_paths[*]}"
 # The ECO checks' fail-once tests edit copies of both ECO'd databases, so they

@@ -69,5 +69,5 @@ release4_slice,srh_slice,final,44.8,0,14.9,0,0,52671,2026-12-27,31d8758,"fourth 
 release4_pipe_eco,srh_pipe_eco,kit-update ECO,21.0,0,5.2,0,0,5858,2026-12-27,31d8758,fourth release run; 1 of 27322 cells (0.00%); one DRT-1231 round in its detailed route; SIGNOFF PASS srh_pipe_eco (29 passed); recorded; signoff run --release: SIGNOFF PASS (30 passed)
 release4_slice_eco,srh_slice_eco,kit-update ECO,24.7,0,14.6,0,0,52677,2026-12-27,31d8758,"fourth release run; 47 of 24907 cells changed (46 added, 1 resized; 0.19%); detailed route 0 markers at the first attempt (44 min, 6 threads); SIGNOFF PASS srh_slice_eco (30 passed); signoff run --release: SIGNOFF PASS (31 passed); worst slew 135.1 ps; IR 0.64% VDD 1.52% VSS; recorded; flat setup +24.7 ps SS, hold +10.0 ps FF; insertion 514.4 ps; skew 53.1 ps; hand-off model comparison misses only at the two resets (3067.4 ps on ring_rst_n)"
 handoff_bounds,srh_slice_eco,hand-off models,,,,,,,2026-12-27,d063670,"models of d063670 written from the fourth release run's databases; model_compare PASS at every port, resets 20.4 ps pessimistic at SS (rst_n) and 25.4 ps at FF; with HANDOFF_BOUNDS=off FAIL, 3067.4 ps optimistic on ring_rst_n"
-top_repeat_a,srh_slice,final,29.5,0,13.7,0,0,52756,2026-12-27,584130c,"build A of the top on the fourth run's pipe build; first detailed route 0 markers after 5 iterations (45 min, peak 21.5 GB); repair on extracted wires 1 pipe input buffer and 5 hold buffers; sign-off figures setup and hold; 25792 cells"
+top_repeat_a,srh_slice,final,29.5,0,13.7,0,0,52756,2026-12-27,584130c,"build A of the top on the fourth run's pipe build; first detailed route 0 markers after 5 iterations (45 min, peak 21.5 GB); repair on extracted wires 1 pipe input buffer and 5 hold buffers; SIGNOFF PASS srh_slice (29 passed), recorded; IR 0.97% VDD 1.54% VSS; worst slew 139.7 ps; 25792 cells"
 top_repeat_b,srh_slice,final,,,,0,0,52756,2026-12-27,584130c,"build B in a second clone; compare_builds.py: all 14 stages identical to build A (GDS differs only in header dates); first route peak 21.6 GB"

@@ -38,19 +38,19 @@ srh_slice,bench_hdr_per_kcycle,1000
 srh_slice,bench_latency_cycles,9
 srh_slice,bench_workload_end_ns,7343
 srh_slice,bench_workload_start_ns,5343
-srh_slice,cell_area_um2,2926.66
+srh_slice,cell_area_um2,3011.88
 srh_slice,core_area_um2,73672.2
 srh_slice,die_area_um2,76282.6
 srh_slice,excepted_endpoints,371
 srh_slice,exceptions,33
-srh_slice,hold_slack_ns,0.014886
+srh_slice,hold_slack_ns,0.013717
 srh_slice,max_delays_ns,1
 srh_slice,period_ns,1
-srh_slice,power_mw,129.731
-srh_slice,setup_slack_ns,0.044844
+srh_slice,power_mw,130.511
+srh_slice,setup_slack_ns,0.029517
 srh_slice,synth_cells,6875
 srh_slice,timed_endpoints,24217
-srh_slice,wire_length_um,520204
+srh_slice,wire_length_um,516984
 srh_slice_eco,bench_encap_per_kcycle,1000
 srh_slice_eco,bench_hdr_per_kcycle,1000
 srh_slice_eco,bench_latency_cycles,9

@@ -108,6 +108,24 @@ hold buffers (FF hold -1.3 to +10.6 ps in its session; SS setup +34.1
 ps), and its route ended at 0 violations, peak 17.4 GB. The top took 2 h
 18 min from synthesis to GDS, against 2 h 47 min in the fourth run.
 
+``signoff run signoff/srh_slice.toml -j 4 --record`` on build A, with the
+fourth release run's sign-off of the pipe in ``build/signoff/srh_pipe``
+(the pipe's GDS and RTL are the same bytes), 21:47 to 22:53 UTC::
+
+    SIGNOFF PASS srh_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +29.5 ps and hold +13.7 ps (fourth run's frozen top: +44.8 and
++14.9 ps); worst slew 139.7 ps at ``u_pipe3/lst_list[74]`` (limit
+150 ps); DRC and LVS pass. Static IR drop 0.97% on VDD, worst at a leaf
+delay buffer of the clock in the gap between two SRAM columns (44.28,
+83.43), and 1.54% on VSS at the policy SRAM (fourth run 0.64% and
+1.52%, limit 2.2%): the one-cut stacks cost 0.33 points of VDD drop where
+the rails are short. The run wrote the slice's figures to
+``runs/signoff.csv``. Its largest process took 8.3 GB. A first run
+without the pipe's sign-off in place failed ``levels`` and ``record``
+(without the pipes' power, 44.9 mW against the recorded 129.7 mW), as it
+must.
+
 Cells (``scripts/cell_classes.py`` on ``6_final.odb``) came out at 25,792
 against the fourth run's 24,907 frozen top: 4,814 hold and delay cells
 (4,117), 672 clock-tree cells (393, of which 483 leaf delay buffers of the

@@ -47,10 +47,15 @@ judges them together:
   markers left in the fourth run's first route after its guides
   iterations. The first route now ends at 0 markers after 5 iterations,
   in 45 minutes, at a 21.5 GB peak (fourth run: 1 marker after 53
-  iterations, 36.5 GB; third run: 21.4 GB).
+  iterations, 36.5 GB; third run: 21.4 GB). The top's static VDD drop
+  rose from 0.64% to 0.97% with them (limit 2.2%).
 
-These change the top's layout, so the figures below stay those of the
-fourth run until the next one.
+The top of commit 584130c (build A) passed its own sign-off, recorded:
+`SIGNOFF PASS srh_slice` (29 passed; setup +29.5 ps, hold +13.7 ps, IR
+drop 0.97% VDD and 1.54% VSS, worst slew 139.7 ps). Its ECO, the ECO'd
+slice's sign-off, the own checks and the hand-off have not run on it.
+These changes move the top's layout, so the figures below stay those of
+the fourth run until the next release run.
 
 ## Targets and results
 
@@ -160,7 +165,7 @@ Peak memory of the heavy steps (largest single process):
 | Top, every other stage | at most 3.3 GB | same, sampled every 5 s |
 | Top's ECO route (6 threads) | 19.5 GB | fourth release run |
 | Pipe's routes, flow and ECO | 14.9 GB | fourth release run |
-| Top's sign-off (`signoff run -j 4`) | 7.7 GB | sign-off of build A |
+| Top's sign-off (`signoff run -j 4`) | 8.3 GB | sign-off of build A |
 | Flat timing, one `sta` session (two run at a time) | 1.9 GB | fourth run's frozen databases |
 
 In `make signoff` the heaviest overlap is the top's first route beside

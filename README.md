@@ -60,7 +60,8 @@ the fourth run until the next release run.
 ## Targets and results
 
 The ECO'd slice under the updated kit, fourth release run (commit
-31d8758): the sign-offs (`runs/signoff.csv`), `make checks`, `make
+31d8758): the sign-offs (their reports; `runs/signoff.csv` now holds the
+top of commit 584130c), `make checks`, `make
 eco-checks` and `make handoff handoff-compare` inside `make signoff`, and
 `scripts/cell_classes.py` on its ECO'd databases.
 
@@ -151,7 +152,8 @@ memory, about 40 GB of disk for `build/`.
 
 The test command is `make ci`; `.ci/run` installs what it uses and runs
 it. It passed, 10 of 10, on a fresh clone of commit 890f4fc with an empty
-HOME (2026-12-27).
+HOME (2026-12-27); later commits change documents and recorded figures
+only.
 
 `build/` holds every result and is not committed. Each flow stage reruns
 only when the content of its inputs changes.

@@ -131,3 +131,18 @@ against the fourth run's 24,907 frozen top: 4,814 hold and delay cells
 (4,117), 672 clock-tree cells (393, of which 483 leaf delay buffers of the
 top's balance against the pipes' inner latency, against 230), 3,125
 repeaters (3,216), the rest equal.
+
+The kit-update ECO on build A
+-----------------------------
+
+``make eco-top-gds eco-top-checks ECO_THREADS=6`` on build A, with the
+fourth release run's updated kit and ECO'd pipe copied in (their inputs
+are the same, so their stamps held), 22:58 to 23:46 UTC. Under the
+updated kit the top started at SS setup +31.9 ps and FF hold +12.7 ps
+(fourth run +9.2 and +14.5 ps). The ECO changed 47 of 25,792 cells
+(0.18%, all added), its route ended at 0 markers (peak 18.8 GB, against
+19.5 GB in the fourth run), and ``eco_changes`` and ``eco_macros``
+passed::
+
+    eco_changes: PASS, 47 of 25792 cells changed (0.18%, limit 8%)
+    eco_macros: PASS, 8 macros at their start's origin and orientation, fixed

@@ -56,16 +56,16 @@ srh_slice_eco,bench_hdr_per_kcycle,1000
 srh_slice_eco,bench_latency_cycles,9
 srh_slice_eco,bench_workload_end_ns,7343
 srh_slice_eco,bench_workload_start_ns,5343
-srh_slice_eco,cell_area_um2,2932.97
+srh_slice_eco,cell_area_um2,3017.96
 srh_slice_eco,core_area_um2,73672.2
 srh_slice_eco,die_area_um2,76282.6
 srh_slice_eco,excepted_endpoints,371
 srh_slice_eco,exceptions,33
-srh_slice_eco,hold_slack_ns,0.014563
+srh_slice_eco,hold_slack_ns,0.014678
 srh_slice_eco,max_delays_ns,1
 srh_slice_eco,period_ns,1
-srh_slice_eco,power_mw,130.387
-srh_slice_eco,setup_slack_ns,0.024662
+srh_slice_eco,power_mw,131.175
+srh_slice_eco,setup_slack_ns,0.025775
 srh_slice_eco,synth_cells,6875
 srh_slice_eco,timed_endpoints,24217
-srh_slice_eco,wire_length_um,519975
+srh_slice_eco,wire_length_um,516908

@@ -146,3 +146,12 @@ passed::
 
     eco_changes: PASS, 47 of 25792 cells changed (0.18%, limit 8%)
     eco_macros: PASS, 8 macros at their start's origin and orientation, fixed
+
+``signoff run signoff/srh_slice_eco.toml -j 4 --record`` on that ECO,
+with the fourth run's sign-off of the same ECO'd pipe in place, 23:47 to
+00:59 UTC::
+
+    SIGNOFF PASS srh_slice_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +25.8 ps and hold +14.7 ps (fourth run +24.7 and +14.6 ps). The
+run wrote the ECO'd slice's figures to ``runs/signoff.csv``.

@@ -52,8 +52,10 @@ judges them together:
 
 The top of commit 584130c (build A) passed its own sign-off, recorded:
 `SIGNOFF PASS srh_slice` (29 passed; setup +29.5 ps, hold +13.7 ps, IR
-drop 0.97% VDD and 1.54% VSS, worst slew 139.7 ps). Its ECO, the ECO'd
-slice's sign-off, the own checks and the hand-off have not run on it.
+drop 0.97% VDD and 1.54% VSS, worst slew 139.7 ps). Its kit-update ECO
+changed 47 of 25,792 cells, and the ECO'd slice passed too:
+`SIGNOFF PASS srh_slice_eco` (30 passed, recorded; setup +25.8 ps, hold
++14.7 ps). The own checks and the hand-off have not run on this layout.
 These changes move the top's layout, so the figures below stay those of
 the fourth run until the next release run.
 

@@ -106,6 +106,23 @@ pipe-eco-steps:
 	@mkdir -p $(PIPE)/logs $(PIPE)/reports
 	PIPE_ECO_STEP=extract $(OPENROAD) -log $(PIPE)/logs/5_2_eco_extract.log flow/srh_pipe/eco_hold.tcl
 	PIPE_ECO_STEP=repair $(OPENROAD) -log $(PIPE)/logs/5_2_eco.log flow/srh_pipe/eco_hold.tcl
+	$(call pipe_eco_route)
+
+# Detailed route of the hold ECO, tried again while the router stops on a new
+# pin without an access point (DRT-1231): the pin goes on a list, and the nets
+# of its cell and of the cells beside it lose their wires.
+PIPE_ECO_RETRIES = 2
+define pipe_eco_route
+	rm -f $(PIPE)/reports/5_2_eco_access_pins.txt
+	for attempt in $$(seq 0 $(PIPE_ECO_RETRIES)); do \
+		log=$(PIPE)/logs/5_2_eco_route_$$attempt.log; \
+		PIPE_ECO_STEP=route $(OPENROAD) -log $$log flow/srh_pipe/eco_hold.tcl && exit 0; \
+		pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+		[ -n "$$pins" ] || exit 1; \
+		echo "$$pins" >> $(PIPE)/reports/5_2_eco_access_pins.txt; \
+	done; \
+	echo "hold ECO: a pin without an access point in every attempt"; exit 1
+endef
 
 pipe-final: pipe-eco
 	$(STAMP) $(PIPE)/6_final.stamp --output $(PIPE)/6_final.odb --output $(PIPE)/6_final.def \

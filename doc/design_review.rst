@@ -1,9 +1,8 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had only
-the requirements and the architecture, and whose job was to break it with
-concrete cases. A second reading of the architecture against the
+The architecture was reviewed before design work against the requirements
+alone, with concrete cases meant to break it. A second reading of the architecture against the
 requirements added cases R2-1 to R2-6. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it.
 The last column says whether that test or run has passed yet, on the

@@ -375,12 +375,15 @@ setting.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e3add07. By then the bench's eleven runs
-passed at both levels, with at least 99.7% of lines and 98.8% of branches covered
-at each, every mutant bar met at both levels, the pipe's equivalence and
-gate-level runs from random and all-ones starts passing on its synthesized
-and final netlists, and the slice's gate-level runs passing on its
-synthesized netlist. The changes in the last round were two assertion
-guards, which gate-level runs from power-up states showed firing before
-the first reset. A later RTL change needs a reason from a report, a review
+The RTL is frozen at commit ecf1309, which brought REPLACE-C-SID to the
+RFC 9800 encoding (the index in DA[126:127], C-SID *i* as bytes 4i to 4i + 3
+of its container, and a zero C-SID ending the container). In the release
+run of commit 75ea93e the bench's eleven runs passed at all four levels,
+on the synthesized and the final netlists too, from random and all-ones
+starts; lines and branches were 99.73% and 98.83% covered in the pipe and
+99.81% and 98.78% in the slice; the mutant bars were met (29 of 30 caught
+at each level); and the equivalence of the final netlists with the
+synthesized ones was proven. The earlier freeze, at commit e3add07, ended
+with two assertion guards, which gate-level runs from power-up states
+showed firing before the first reset. A later RTL change needs a reason from a report, a review
 finding or a failing test, and its commit names it.

@@ -1,6 +1,171 @@
 Release runs
 ============
 
+Release run of 220a665
+----------------------
+
+``make signoff`` on a clean checkout of commit 220a665 with an empty
+``build/``, 15 cores, 2026-12-28, begun at 09:16:49 UTC. Commit 220a665
+adds 100 ps of input delay on the parser inputs in the pipe's flow
+constraints (below, "The top's setup miss at hdr_valid").
+
+It ended at 10:16:57 in the pipe's hold ECO, 3,603 s into ``pipe_layout``,
+and every later step was left out (``not signed off: pipe_layout
+pipe_signoff top_layout eco_pipe top_signoff eco_top eco_pipe_signoff
+checks eco_top_signoff eco_checks handoff``). No sign-off ran.
+
+The pipe's hold ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO on extracted wires added 293 cells (191 in the run of 75ea93e)
+and its detailed route stopped on a pin that the new cells had left
+without an access point::
+
+    hold ECO: 293 cells added, 0 resized, 675 cells with 1385 nets routed again
+    [ERROR DRT-1231] Pin u_ctrl.valid\[5\]$_SDFF_PN0_/SI does not have access point
+    Error: eco_hold.tcl, 152 hold ECO: no cell u_ctrl.valid[5]$_SDFF_PN0_ for u_ctrl.valid\[5\]$_SDFF_PN0_/SI
+
+The script's retry removed the backslashes from the name, but the database
+keeps them (``findInst`` found ``u_ctrl.valid\[5\]$_SDFF_PN0_`` and not
+the plain name), so the retry itself failed. On a scratch copy of this
+run's routed pipe, a retry that looked the pin up as printed did run, but
+the second detailed route in the same session stalled at 188 markers for
+all 64 iterations, on wires it had never been given to route (clock and
+scan-enable nets against the rails, all over the block)::
+
+    hold ECO: 13 nets of 5 cells around u_ctrl.valid\[5\]$_SDFF_PN0_/SI cleared after DRT-1231
+    detailed route: 188 DRC markers after the last iteration
+
+The hold ECO is now two sessions, as the top's repair is: the repair
+writes ``5_2_eco_repair.odb``, and the route reads it, clears the nets of
+each listed pin's cell and of the cells beside it, and routes. The make
+recipe puts the pin of a DRT-1231 stop on the list and runs the route
+again (at most three attempts). On the same scratch copy the first route
+attempt stopped on the same pin, and the second, with 13 nets of 5 cells
+cleared, ended with 0 markers::
+
+    hold ECO: 293 cells added, 0 resized, 675 cells with 1385 nets routed again
+    1 pins without an access point in earlier attempts
+    detailed route: 0 DRC markers after the last iteration
+
+That database stands at 52.90% utilization, and no hold cell sits on the
+``hdr_valid`` stem (the port buffer is the pin's only load).
+
+Release run of 75ea93e
+----------------------
+
+``make signoff`` on a clean checkout of commit 75ea93e with an empty
+``build/``, 15 cores, 2026-12-28, begun at 06:26:52 UTC: the first run of
+the RTL with REPLACE-C-SID under RFC 9800 (commit ecf1309) and of the size
+settings of 24,000 and 12,000 cells. The checkout was not changed during
+the run. ``signoff run --release`` ran on each level once ``make
+signoff`` had recorded its sign-off, each with its own ``--out``.
+
+It ended at 09:45:18 with ``not signed off: top_signoff checks
+eco_top_signoff eco_checks``.
+
+Steps and times
+~~~~~~~~~~~~~~~
+
+================= ======= ==================================================================
+Step              Time    Result
+================= ======= ==================================================================
+pipe_layout       2885 s  ok: 27,550 placed cells; the hold ECO on extracted wires added 191
+                          cells, 0 markers; peak 12.4 GB
+pipe_signoff      1077 s  ``SIGNOFF PASS srh_pipe: 27 passed``, recorded (setup +30.4 ps,
+                          hold +8.4 ps; 19,856 synthesized cells, size PASS)
+eco_pipe          2885 s  ok: 13 of 27,552 cells changed
+top_layout        4080 s  ok: first detailed route 0 markers (9,734, 2,560, 1,405, 109, 0;
+                          22 min, peak 16.9 GB); the repair on extracted wires added 5
+                          cells, routed again, 0 markers
+eco_pipe_signoff  1457 s  ``SIGNOFF PASS srh_pipe_eco: 29 passed``, recorded (setup +19.3 ps,
+                          hold +8.9 ps)
+eco_top           1807 s  ok: 35 of 24,774 cells changed (30 added, 5 resized), 8 macros in
+                          place; peak 18.7 GB
+top_signoff       2435 s  ``SIGNOFF FAIL srh_slice: 28 passed; failed: slack``, recorded:
+                          setup -6.7 ps at SS (6,875 synthesized cells, size PASS; hold
+                          +15.6 ps)
+handoff           586 s   ok: ``model_compare: PASS`` over 112 figures; the fail-once test
+                          failed as it must
+eco_checks        1343 s  FAIL: ``floorplan_pipe`` only (below)
+checks            1492 s  FAIL: ``floorplan_pipe`` only
+eco_top_signoff   2508 s  ``SIGNOFF FAIL srh_slice_eco: 28 passed; failed: slack, clocks``,
+                          recorded: setup -18.8 ps at SS, port skew 50.8 ps at FF
+================= ======= ==================================================================
+
+``signoff run --release``: ``SIGNOFF PASS srh_pipe: 28 passed`` and
+``SIGNOFF PASS srh_pipe_eco: 30 passed``; the slices got none. In both
+pipe sign-offs of the run the lock check was not applicable, because the
+locked set could not be reached from that checkout; once it could,
+``signoff run --only lock`` (own ``--out``) passed there, and it passes in
+the working checkout for all four configurations.
+
+The other own checks passed: SLVT share, the top's floorplan, bus slack
+at M4 x 1.12 (+132.5 ps), flat timing (+8.6 ps frozen, +8.9 ps ECO'd),
+the clock tree, the scan flush (8 chains and 7,827 flops in the pipe, 35
+chains and 32,859 flops in the slice) and the four-state reset check.
+The slice's mutants left one survivor, ``rtl/srh_ring_node.sv:98``
+(``u_ring.request`` stuck at 1), which the bench's ``reset_min`` run
+catches.
+
+The top's setup miss at hdr_valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FAIL slack setup/func/SS -0.006714 ns (at least 0), hdr0_valid to u_pipe0/hdr_valid;
+        4 of 8733 endpoints miss, by 0.0238 ns in all
+
+The four endpoints are the ``hdr_valid`` pins of the four pipes. The
+pipe's hold repair had put a delay cell (``HB4xp67``, 103.7 ps at the
+flow's slew) on the ``hdr_valid`` stem ahead of the port buffer into the
+input register's clock gate enable. The pipe's flow read 33.3 ps of setup
+there against its 450 ps input delay, but the views write the setup arcs
+at a 150 ps input slew, at which the same stem needs 206 ps against 166
+ps in the flow, and the top times the pipe by those arcs. Flat timing of
+the same layout passed (+8.6 ps), so the miss is the model's pessimism
+at that slew, not a path that fails. After the kit-update ECO the same
+path read -18.8 ps. Commit 220a665 times the parser inputs at 550 ps in
+the pipe's flow only, so that its repair leaves the 100 ps that the
+model's slew takes.
+
+The port register at FF
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FAIL clocks port_skew/func/FF/core_clk 0.050847 ns (at most 0.05),
+        u_arbiter.g_queue[1].in_policy[0]$_DFF_P_/CLK at 0.3497, mean 0.2988; 1 of 2 port registers over
+
+The register ends scan chain 33 and drives ``scan_out[33]``. It read 35.4
+ps late at SS and 45.7 ps at FF in the frozen top and 50.8 ps at FF after
+the ECO. The global route's estimate at the clock balance had put it 5 ps
+from the mean; the extracted wires of its leaf (``clknet_leaf_58_clk_pin``)
+made the difference.
+
+The top's repair on extracted wires now moves a port register further
+than 25 ps from the registers' mean at SS to the nearest leaf, driven
+within 40 um, whose registers sit closest to the mean
+(``flow/srh_slice/port_registers.tcl``). On a scratch copy of this run's
+routed top, the repair moved it to ``clknet_leaf_53_clk_pin`` (registers
+at +3.5 ps), the route after the repair ended with 0 markers, and a new
+extraction put it at +9.5 ps at SS (from +35.4 ps), with the registers'
+mean at 446.1 ps against 445.8 ps before.
+
+The pipe's utilization
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   core 83.808 x 132.300 um (11087.8 um2): cells 4434.9, taps 45.4, macros 1404.5 um2, utilization 53.07%
+   FAIL utilization 53.07%, more than 1 point from 52%
+
+The mended RTL and the 191 cells of the hold ECO took the pipe 0.07 points
+past the check's bound. Hold cells are 4,168 of its cells (``HB4xp67``,
+425.4 um2, 3.8 points of utilization). In the run of 220a665 the routed
+pipe before its hold ECO stood at 52.63% with 3,675 hold cells, against
+52.90% and 3,977 in this run.
+
 Release run of 31d8758
 ----------------------
 

@@ -71,3 +71,11 @@ release4_slice_eco,srh_slice_eco,kit-update ECO,24.7,0,14.6,0,0,52677,2026-12-27
 handoff_bounds,srh_slice_eco,hand-off models,,,,,,,2026-12-27,d063670,"models of d063670 written from the fourth release run's databases; model_compare PASS at every port, resets 20.4 ps pessimistic at SS (rst_n) and 25.4 ps at FF; with HANDOFF_BOUNDS=off FAIL, 3067.4 ps optimistic on ring_rst_n"
 top_repeat_a,srh_slice,final,29.5,0,13.7,0,0,52756,2026-12-27,584130c,"build A of the top on the fourth run's pipe build; first detailed route 0 markers after 5 iterations (45 min, peak 21.5 GB); repair on extracted wires 1 pipe input buffer and 5 hold buffers; SIGNOFF PASS srh_slice (29 passed), recorded; IR 0.97% VDD 1.54% VSS; worst slew 139.7 ps; 25792 cells"
 top_repeat_b,srh_slice,final,,,,0,0,52756,2026-12-27,584130c,"build B in a second clone; compare_builds.py: all 14 stages identical to build A (GDS differs only in header dates); first route peak 21.6 GB"
+release5_pipe,srh_pipe,final,30.4,0,8.4,0,0,5885,2026-12-28,75ea93e,"release run of 75ea93e (REPLACE-C-SID under RFC 9800); hold ECO 191 cells, 0 markers; SIGNOFF PASS srh_pipe (27 passed), recorded; --release PASS (28 passed); synthesized 19856 cells, size PASS; floorplan_pipe FAIL at 53.07% utilization"
+release5_slice,srh_slice,final,-6.7,-23.8,15.6,0,0,52649,2026-12-28,75ea93e,"release run of 75ea93e; first route 0 markers (22 min, peak 16.9 GB); repair on extracted wires 5 cells; SIGNOFF FAIL srh_slice: setup -6.7 ps at SS on hdrN_valid into the four pipes (pipe model at a 150 ps input slew; flat +8.6 ps); synthesized 6875 cells, size PASS"
+release5_pipe_eco,srh_pipe_eco,kit-update ECO,19.3,0,8.9,0,0,,2026-12-28,75ea93e,"release run of 75ea93e; 13 of 27552 cells; SIGNOFF PASS srh_pipe_eco (29 passed), recorded; --release PASS (30 passed)"
+release5_slice_eco,srh_slice_eco,kit-update ECO,-18.8,-73.0,11.2,0,0,,2026-12-28,75ea93e,"release run of 75ea93e; 35 of 24774 cells (30 added, 5 resized; peak 18.7 GB); SIGNOFF FAIL srh_slice_eco: setup -18.8 ps at SS on hdrN_valid, port skew 50.8 ps at FF at u_arbiter.g_queue[1].in_policy[0] (limit 50)"
+release6_pipe,srh_pipe,hold ECO,,,,0,,,2026-12-28,220a665,"release run of 220a665; before the hold ECO setup +27.8 ps SS, hold +0.9 ps FF, 52.63% utilization; hold ECO 293 cells; detailed route stopped on DRT-1231 at u_ctrl.valid[5] SI and the retry could not find the cell (escaped name); run ended, nothing signed off"
+scratch_pipe_eco_retry,srh_pipe,hold ECO,,,,0,188,,2026-12-28,220a665,"scratch copy of release6's routed pipe: a retry inside the same session found the pin but the second detailed route stalled at 188 markers for 64 iterations; the ECO now routes in its own session"
+scratch_top_port_register,srh_slice,repair on extracted wires,,,,0,0,,2026-12-28,220a665,"scratch copy of release5's routed top with port_registers.tcl: u_arbiter.g_queue[1].in_policy[0] moved to clknet_leaf_53_clk_pin; route after repair 0 markers; extracted: +9.5 ps from the registers' mean at SS (was +35.4)"
+scratch_pipe_eco_sessions,srh_pipe,hold ECO,,,,0,0,5866,2026-12-28,220a665,"scratch copy of release6's routed pipe with the hold ECO in repair and route sessions: attempt 0 stopped on DRT-1231 at u_ctrl.valid[5] SI, attempt 1 cleared 13 nets of 5 cells and ended with 0 markers; 293 cells added; 52.90% utilization; no hold cell on the hdr_valid stem"

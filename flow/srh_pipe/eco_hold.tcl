@@ -8,6 +8,79 @@ source flow/srh_pipe/report.tcl
 # Extraction gets a session of its own, because the repair session must keep
 # the router's wires exactly as they were written.
 set step $::env(PIPE_ECO_STEP)
+
+# Detailed route of the repaired database, in a session of its own. The
+# router stops on a pin without an access point (DRT-1231), and a second
+# detailed route in the same session then stalled at 188 markers on wires
+# it had never touched, so the make recipe reads the pin from the log, puts
+# it on a list and runs this step again: the nets of the listed pins' cells
+# and of the cells beside them lose their wires before the route.
+if {$step eq "route"} {
+  read_db $build/5_2_eco_repair.odb
+  setup_block
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set reach [ord::microns_to_dbu 0.5]
+  set pin_file [report_file 5_2_eco access_pins]
+  set pins {}
+  if {[file exists $pin_file]} {
+    set file [open $pin_file]
+    set pins [split [string trim [read $file]] \n]
+    close $file
+  }
+  # The log prints each pin as the database names it, with the brackets of
+  # a flop's name escaped, so it is looked up as printed.
+  set cleared [dict create]
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "hold ECO: pin $pin of DRT-1231 is not in the database"
+    }
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set cells [list $inst]
+    foreach other [dict get $rows [$box yMin]] {
+      set near [$other getBBox]
+      if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach} {
+        lappend cells $other
+      }
+    }
+    foreach cell $cells {
+      foreach other_iterm [$cell getITerms] {
+        set net [$other_iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set cleared [$net getName] 1
+        }
+      }
+    }
+  }
+  puts "== 5_2_eco access pins\n[llength $pins] pins from earlier attempts, [dict size $cleared] nets cleared"
+  detailed_route -droute_end_iter $route_iterations \
+    -output_drc [report_file 5_2_eco drc_markers] -verbose 1
+  check_placement -verbose
+  global_connect
+  set file [open [report_file 5_2_eco repair_cells]]
+  set text [string trim [read $file]]
+  close $file
+  set markers [llength [regexp -all -inline -line {^violation type:} [read [open [report_file 5_2_eco drc_markers]]]]]
+  append text "\n[llength $pins] pins without an access point in earlier attempts"
+  append text "\ndetailed route: $markers DRC markers after the last iteration"
+  set out [open [report_file 5_2_eco summary] w]
+  puts $out $text
+  close $out
+  if {$markers} {
+    error "hold ECO: $markers DRC markers after detailed routing"
+  }
+  write_db $build/5_2_eco.odb
+  exit
+}
+
 read_db $build/5_route.odb
 setup_block
 set ::clock_tree_built 1
@@ -120,45 +193,9 @@ dict for {name net} $touched {
 set text "hold ECO: $added cells added, $resized resized, [dict size $rerouted] cells with [dict size $touched] nets routed again"
 puts "== 5_2_eco cells\n$text"
 global_route -end_incremental
-
-# The router stops on a pin without an access point. The nets of that pin's
-# cell lose their wires too, and the route starts again.
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter $route_iterations \
-    -output_drc [report_file 5_2_eco drc_markers] -verbose 1} result]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$attempt >= 2 || ![llength $pins]} {
-    error "hold ECO: detailed route: $result"
-  }
-  foreach {match pin} $pins {
-    set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "hold ECO: no cell $name for $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "hold ECO: wires of $name removed after DRT-1231"
-  }
-}
-check_placement -verbose
-global_connect
-
-set markers [llength [regexp -all -inline -line {^violation type:} [read [open [report_file 5_2_eco drc_markers]]]]]
-append text "\ndetailed route: $markers DRC markers after the last iteration"
-set out [open [report_file 5_2_eco summary] w]
+set out [open [report_file 5_2_eco repair_cells] w]
 puts $out $text
 close $out
-if {$markers} {
-  error "hold ECO: $markers DRC markers after detailed routing"
-}
-write_db $build/5_2_eco.odb
+write_db $build/5_2_eco_repair.odb
+exit
+

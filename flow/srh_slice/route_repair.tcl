@@ -56,7 +56,13 @@ if {$step eq "repair"} {
     error "$pipe_lib gives its inputs no max_transition"
   }
 
+  # Port registers first, so that the repair below times them on their leaf
+  source flow/srh_slice/clock_report.tcl
+  source flow/srh_slice/port_registers.tcl
   global_route -start_incremental
+  lassign [port_registers_to_mean] moved_clocks lines
+  write_text [report_file 5_2_repair port_registers] [join $lines \n]
+  puts "== 5_2_repair port registers\n[join $lines \n]"
   set buffered [buffer_macro_inputs $pipe_master $pipe_input_slew 0.05 BUFx4_ASAP7_75t_R]
   write_text [report_file 5_2_repair pipe_input_buffers] [join $buffered \n]
   puts "== 5_2_repair pipe input buffers\n[llength $buffered] pins"
@@ -66,7 +72,7 @@ if {$step eq "repair"} {
     -max_buffer_percent $hold_buffer_percent
   report_corner_slack 5_2_repair {slow fast}
   set changed [changed_cells $before]
-  if {![llength $changed]} {
+  if {![llength $changed] && ![dict size $moved_clocks]} {
     global_route -end_incremental
     write_text [report_file 5_2_repair changes] "no change: the routed database goes on as it is"
     puts "== 5_2_repair changes\nnone"
@@ -77,6 +83,7 @@ if {$step eq "repair"} {
   run_strict check_placement check_placement -verbose
   set changed [changed_cells $before]
   lassign [nets_to_reroute $changed $eco_reach] cells nets
+  set nets [dict merge $nets $moved_clocks]
   set cleared [destroy_wires $nets]
   global_route -end_incremental
   global_connect

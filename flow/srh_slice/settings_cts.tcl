@@ -17,6 +17,11 @@ set trunk_rise 4.0
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_estimate 16.5
 set sram_clock_offset 2.5
+# Port registers further than this from the registers' mean clock arrival at
+# SS on extracted wires (ps) move to a leaf driven within the reach (um), so
+# that the FF corner and the kit-update ECO stay inside the sign-off's 50 ps
+set port_register_window 25
+set port_register_reach 40
 
 # Repair after the tree (ps)
 set hold_margin 10

@@ -112,6 +112,7 @@ top-route: top-cts
 		--input flow/srh_slice/grt.tcl --input flow/srh_slice/clock_rebalance.tcl \
 		--input flow/srh_slice/congestion_image.tcl \
 		--input flow/srh_slice/route.tcl --input flow/srh_slice/route_repair.tcl \
+		--input flow/srh_slice/port_registers.tcl \
 		--input flow/eco/eco.tcl \
 		--value '$(FLOW_HOME)' --value '$(ASAP7_DONT_USE)' -- $(TOP_MAKE) top-route-steps
 

@@ -21,20 +21,33 @@ The RTL changed at commit ecf1309: REPLACE-C-SID now follows RFC 9800
 every block length, C-SID *i* is bytes 4*i* to 4*i* + 3 of its container,
 and a zero C-SID ends the container. The interface specification, the
 reference model and the generated cases follow it, and 45 new directed
-cases fail on the RTL before the mend and pass on it. Every layout before
-this commit holds the old encoding, so no signed-off layout of the
-current RTL exists yet. A release run of commit 75ea93e (`make signoff`
-on a clean checkout with an empty `build/`) began at 06:27 UTC on
-2026-12-28. Its results will replace every figure below.
+cases fail on the RTL before the mend and pass on it.
+
+The release run of commit 75ea93e (2026-12-28, "Release run of 75ea93e"
+in `runs/release.rst`) built every level of the mended RTL. Both pipe
+levels passed the sign-off command, recorded and under `--release`, and
+the bench's eleven runs passed on the final netlists of all four levels.
+Three misses remained:
+
+- `srh_slice` and `srh_slice_eco`: setup -6.7 ps and -18.8 ps at SS from
+  `hdrN_valid` into each pipe's `hdr_valid`, where a hold cell of the
+  pipe's repair met the pipe model's 150 ps input slew (flat timing of the
+  same layout passed, +8.6 ps). Commit 220a665 times the parser inputs at
+  550 ps in the pipe's flow.
+- `srh_slice_eco`: one port register 50.8 ps from the registers' mean at
+  FF (limit 50). The top's repair on extracted wires now moves a port
+  register more than 25 ps from the mean to a leaf nearer it.
+- `make checks`: the pipe's utilization 53.07%, 0.07 points past the
+  check's 1-point bound around 52%.
+
+The release run of commit 220a665 stopped in the pipe's hold ECO, whose
+retry after a pin without an access point (DRT-1231) could not find the
+pin's cell; the ECO's detailed route now runs in a session of its own and
+is retried by the make recipe.
 
 The figures below are those of the fourth release run, of commit 31d8758
-with the RTL before the mend ("Release run of 31d8758" in
-`runs/release.rst`). That run passed the sign-off command at every level,
-recorded and under `--release`, and every own check but the hand-off
-models' comparison at the two reset inputs, which commit d063670 fixed
-(`runs/handoff_bounds.rst`). Since then the top's flow repeats
-(`optimize_mirroring` dropped, `runs/top_repeat.rst`) and its supply
-stacks from M2 to M7 have one cut a level.
+with the RTL before the mend ("Release run of 31d8758"). That run passed
+the sign-off command at every level, recorded and under `--release`.
 
 ## Targets and results
 
@@ -72,6 +85,8 @@ Closed:
 - REPLACE-C-SID under RFC 9800 in the RTL (commit ecf1309), the interface
   specification, the reference model and the directed cases; `make ci`
   passed, 10 of 10, on a fresh clone of commit 75ea93e with an empty HOME.
+  The directed cases passed on the final netlists of all four levels in
+  the release run of 75ea93e.
 - Both levels and both ECOs of the RTL before the mend passed the
   sign-off command, recorded and under `--release`, in the fourth release
   run (table above).
@@ -85,21 +100,21 @@ Closed:
   constraints and an early companion for hold, at SS, TT and FF;
   netlists, SPEF and SDCs by mode, for the slice and the pipe
   (`doc/integration.rst`).
-- The pipe's two surviving mutants, proven equivalent (`make
-  checks-formal`); the top's one survivor caught by the bench's
-  `reset_min` run.
+- The pipe's two surviving mutants (22 and 102 in the draw on the mended
+  RTL), proven equivalent (`make checks-formal`); the top's one survivor
+  caught by the bench's `reset_min` run.
 - The interface specification, the plan, the design review, the RTL
   (frozen at commit ecf1309), the reference model, the self-checking
   testbench with coverage, mutants and gate-level runs, and the own checks
   with their fail-once tests (`doc/checks.rst`).
 
 Open:
-- Release 1.0 itself: the release run of commit 75ea93e, with every level
-  signed off on the mended RTL, the size check at the settings of 24,000
-  cells a pipe and 12,000 at the top, and every own check and the
-  hand-off passing.
-- The top's first route peaks at 21.5 GB, 0.1 GB above the third run's
-  21.4 GB that was its target.
+- Release 1.0 itself: a release run with every level signed off on the
+  mended RTL and every own check and the hand-off passing. The size check
+  passed at both levels at the settings of 24,000 cells a pipe and 12,000
+  at the top in the run of 75ea93e (19,856 and 6,875 synthesized cells).
+- The top's first route peaked at 16.9 GB in the run of 75ea93e; 21.5 GB
+  in the build of commit 584130c.
 - The pipe's flow keeps `optimize_mirroring`. Its databases were the same
   byte for byte in the second, third and fourth release runs, so the
   command has repeated there, but the installed OpenROAD (26Q2) predates

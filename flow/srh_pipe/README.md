@@ -17,7 +17,7 @@ scripts, run in OpenROAD with 8 threads:
 | `make pipe-place` | `place_global.tcl` (sources `scan_stitch.tcl`), `place.tcl` (sources `port_buffers.tcl`) | `3_1_place_gp.odb`, `3_place.odb` |
 | `make pipe-cts` | `cts.tcl` (sources `sram_clock.tcl`, `scan_reorder.tcl`), `cts_repair.tcl` | `4_1_cts.odb`, `4_cts.odb` |
 | `make pipe-route` | `grt.tcl`, `route.tcl` | `5_1_grt.odb`, `5_route.odb` |
-| `make pipe-eco` | `eco_hold.tcl`, extraction and repair in two sessions | `5_2_eco.odb` |
+| `make pipe-eco` | `eco_hold.tcl`, extraction, repair and route in sessions of their own | `5_2_eco.odb` |
 | `make pipe-final` | `final.tcl` | `6_final.odb`, `6_final.def`, `6_final.v` |
 | `make pipe-gds` | `gds.py` (KLayout) | `6_final.gds` |
 | `make pipe-views` | `views.tcl`, one session a view | `views/` |
@@ -226,7 +226,12 @@ checks input hold through the model's hold arcs, and flat timing checks it
 whole. Only the new cells may move, each keeps a site clear on both sides,
 and the nets of the new cells and of their neighbours in the row are
 routed again, because a new cell that abuts a pin can leave it without an
-access point (DRT-1231).
+access point (DRT-1231). The repair writes `5_2_eco_repair.odb` and the
+detailed route runs in a session of its own: when the router stops on a
+pin without an access point, the make recipe lists the pin and runs the
+route again on the repaired database, with the nets of that pin's cell and
+of its row neighbours cleared (at most three attempts). A second route in
+the failed session stalled at 188 markers on untouched nets.
 
 ## GDS and views
 

@@ -122,6 +122,16 @@ pins (161.1 and 142.9 ps) and changed nothing else. Hold repair came later:
 in the next run a scan path in the arbiter missed hold at FF by 0.9 ps
 after routing, where global routing had left no path under 16.8 ps.
 
+Port registers come first in the same session. A core_clk register that
+starts a path to an output port (a chain end that drives `scan_out`) and
+sits more than 25 ps from the mean clock arrival of the top's registers at
+SS moves to the leaf net, driven within 40 um, whose registers sit closest
+to that mean (`port_registers.tcl`); both leaf nets are routed again. The
+sign-off holds port registers within 50 ps of the mean at every corner, and
+one had read 5 ps late on the balance's global-route estimate, 35.4 ps at
+SS and 45.7 ps at FF on extracted wires, and 50.8 ps at FF after the
+kit-update ECO.
+
 ## List return and table writes
 
 The 448-bit list return and the table-write bus run east along the north

@@ -488,7 +488,8 @@ Store commit and fetch of the same policy       The fetch returns the whole old 
                                                 takes the SRAM cycle before any fetch of that cycle. The window in
                                                 which either is seen is the same as for local-SID writes.
 Two pipes fetching lists in one cycle           Round-robin grant: the pipe after the last granted pipe wins; the
-                                                other waits. After a core reset, pipe 0 wins the first meeting.
+                                                other waits. After a core reset, pipe 3 counts as the last granted
+                                                pipe.
                                                 Each pipe's results stay in its own accept order.
 Null and list returns of several pipes          Every pipe whose next request needs no list gets its return in the
                                                 same cycle; the store grants one list per cycle.

@@ -16,34 +16,32 @@ a kit-update ECO (barred cells, 12% more M1 to M5 capacitance).
 
 ## Release 1.0: not signed off yet
 
-The RTL changed at commit ecf1309: REPLACE-C-SID now follows RFC 9800
-(Compressed SRv6 Segment List Encoding). The index is `DA[126:127]` at
-every block length, C-SID *i* is bytes 4*i* to 4*i* + 3 of its container,
-and a zero C-SID ends the container. The interface specification, the
-reference model and the generated cases follow it, and 45 new directed
-cases fail on the RTL before the mend and pass on it.
+REPLACE-C-SID follows RFC 9800 (Compressed SRv6 Segment List Encoding)
+from commit ecf1309 on: the index is `DA[126:127]` at every block length,
+C-SID *i* is bytes 4*i* to 4*i* + 3 of its container, and a zero C-SID
+ends the container.
 
-The release run of commit 75ea93e (2026-12-28, "Release run of 75ea93e"
-in `runs/release.rst`) built every level of the mended RTL. Both pipe
-levels passed the sign-off command, recorded and under `--release`, and
-the bench's eleven runs passed on the final netlists of all four levels.
-Three misses remained:
+The release run that stands is that of commit 75ea93e (2026-12-28,
+"Release run of 75ea93e" in `runs/release.rst`), the first on this RTL.
+It gave:
 
-- `srh_slice` and `srh_slice_eco`: setup -6.7 ps and -18.8 ps at SS from
-  `hdrN_valid` into each pipe's `hdr_valid`, where a hold cell of the
-  pipe's repair met the pipe model's 150 ps input slew (flat timing of the
-  same layout passed, +8.6 ps). Commit 220a665 times the parser inputs at
-  550 ps in the pipe's flow.
-- `srh_slice_eco`: one port register 50.8 ps from the registers' mean at
-  FF (limit 50). The top's repair on extracted wires now moves a port
-  register more than 25 ps from the mean to a leaf nearer it.
-- `make checks`: the pipe's utilization 53.07%, 0.07 points past the
-  check's 1-point bound around 52%.
+| Level | Sign-off (recorded) | `--release` |
+|---|---|---|
+| `srh_pipe` | SIGNOFF PASS, 27 passed; setup +30.4 ps, hold +8.4 ps | SIGNOFF PASS, 28 passed |
+| `srh_pipe_eco` | SIGNOFF PASS, 29 passed; setup +19.3 ps, hold +8.9 ps | SIGNOFF PASS, 30 passed |
+| `srh_slice` | SIGNOFF FAIL, 28 passed; setup -6.7 ps at SS, `hdrN_valid` into each pipe | not run |
+| `srh_slice_eco` | SIGNOFF FAIL, 28 passed; setup -18.8 ps on the same path; one port register 50.8 ps from the mean at FF (limit 50) | not run |
 
-The release run of commit 220a665 stopped in the pipe's hold ECO, whose
-retry after a pin without an access point (DRT-1231) could not find the
-pin's cell; the ECO's detailed route now runs in a session of its own and
-is retried by the make recipe.
+The bench's eleven runs passed on the final netlists of all four levels,
+the size check passed at both levels, and the hand-off comparison passed.
+`make checks` and `make eco-checks` failed on the pipe's utilization
+alone (53.07%, against 52% with a 1-point bound). Commit 220a665 times the
+parser inputs at 550 ps in the pipe's flow, so that no hold cell sits on
+the `hdr_valid` stem, and commit 67bbefc makes the top's repair move a
+port register that sits more than 25 ps from the mean and runs the pipe's
+hold ECO route in a session of its own. The release run of 220a665
+stopped in that route (`runs/release.rst`). A release run of 67bbefc
+began at 16:38 UTC on 2026-12-28.
 
 The figures below are those of the fourth release run, of commit 31d8758
 with the RTL before the mend ("Release run of 31d8758"). That run passed
@@ -150,9 +148,8 @@ memory, about 40 GB of disk for `build/`.
 | `python3 scripts/compare_builds.py A B` | Two builds of the top, stage by stage |
 
 The test command is `make ci`; `.ci/run` installs what it uses and runs
-it. It passed, 10 of 10, on a fresh clone of commit 75ea93e with an empty
-HOME (2026-12-28); later commits change documents and recorded figures
-only.
+it. It passed, 10 of 10, on a fresh clone of commit 67bbefc with an empty
+HOME (2026-12-28, 16:39 to 16:50 UTC).
 
 `build/` holds every result and is not committed. Each flow stage reruns
 only when the content of its inputs changes.

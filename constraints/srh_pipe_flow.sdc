@@ -9,6 +9,15 @@ source constraints/srh_pipe_func.sdc
 # top). The flow keeps those 40 ps, so that hold repair pads the branches
 # instead of the stem into the input register's clock gate.
 set_input_delay {*}$core -max 550 [get_ports {hdr_valid hdr_data[*] hdr_meta[*]}]
+# hdr_valid feeds the clock gate's enable, which holds the pin's setup, and
+# u_ctrl.valid[0], which holds its hold: 9.3 ps at FF against the input at
+# the mean arrival, and 224 ps of setup here. The top can only delay the
+# whole pin, which its setup through the gate does not allow: in the release
+# run of 67bbefc the top's repair stopped at -10.0 ps of hold at FF on
+# u_pipeN/hdr_valid, 30 ps short of its 20 ps margin. The flow therefore
+# times the pin's hold from 40 ps before the mean, so that the pipe's repair
+# delays the branch into u_ctrl.valid[0] and leaves the gate's branch alone.
+set_input_delay {*}$core -min -40 [get_ports hdr_valid]
 
 # Test inputs
 # Sign-off holds scan_en and scan_mode in each mode, but the flow frees them.

@@ -106,6 +106,7 @@ set block [ord::get_db_block]
 # extracted wires. Only the new cells may move.
 set eco_hold_margin 10
 set eco_buffer_percent 5
+set eco_input_hold_margin 5
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -113,12 +114,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use $hold_cells
 
-# Paths from the inputs get no margin. A hold cell on an input net delays
+# Paths from the inputs get a margin of 5 ps only: with none, the sign-off
+# of the release run of 67bbefc read -2.3 ps at FF from tw_data[50] into
+# u_sid_table.write_data[50]. A hold cell on an input net delays
 # every branch of it, and the timing model charges that to the top's setup at
 # the pin (an HB4xp67 on hdr_valid, 110 ps at SS). The top's repair checks
 # these paths through the model's hold arcs. The exception stays for the rest
 # of this session, whose last report therefore leaves input paths out.
-repair_timing -hold -hold_margin 0 -max_buffer_percent $eco_buffer_percent
+repair_timing -hold -hold_margin $eco_input_hold_margin -max_buffer_percent $eco_buffer_percent
 set_false_path -hold -from [all_inputs]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 set locked {}

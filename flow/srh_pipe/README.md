@@ -217,9 +217,9 @@ Hold at global route reads better than extracted: the 10 ps margin came
 out at -2.9 ps at FF on one SRAM write-data input. `eco_hold.tcl` then
 repairs hold on the routed database against extracted wires. Extraction
 runs in a session of its own, because the repair session must keep the
-router's wires as they were written. Hold is repaired first to zero slack
-everywhere, then to the 10 ps margin on every path that does not start at
-an input. A hold cell on an input net delays every branch of the net, and
+router's wires as they were written. Hold is repaired first to 5 ps
+everywhere (0 ps left one input path at -2.3 ps in the sign-off), then to
+the 10 ps margin on every path that does not start at an input. A hold cell on an input net delays every branch of the net, and
 the timing model then charges it to the top's setup at the pin (an
 HB4xp67 on `hdr_valid` cost the top 110 ps at SS in a trial). The top
 checks input hold through the model's hold arcs, and flat timing checks it

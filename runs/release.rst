@@ -1,6 +1,72 @@
 Release runs
 ============
 
+Release run of 67bbefc
+----------------------
+
+``make signoff`` on a clean checkout of commit 67bbefc with an empty
+``build/``, 15 cores, 2026-12-28, begun at 16:38:35 UTC. The checkout was
+not changed during the run.
+
+Steps and times
+~~~~~~~~~~~~~~~
+
+================= ======= ==================================================================
+Step              Time    Result
+================= ======= ==================================================================
+pipe_layout       4325 s  ok: the hold ECO added 293 cells; its first route stopped on
+                          DRT-1231 at ``u_ctrl.valid[5]`` SI, the second, with 13 nets of 5
+                          cells cleared, ended with 0 markers; 52.90% utilization; peak
+                          11.7 GB
+pipe_signoff      1149 s  ``SIGNOFF FAIL srh_pipe: 27 passed; failed: slack``, recorded: hold
+                          -2.3 ps at FF (setup +27.3 ps; 19,856 synthesized cells, size PASS)
+top_layout        1978 s  FAIL: the global route's gate stopped it, hold -10.0 ps at FF
+eco_pipe          2332 s  ok: 12 of 27,350 cells changed, no barred cell, SRAMs in place
+eco_pipe_signoff  1107 s  ``SIGNOFF PASS srh_pipe_eco: 29 passed``, figures written to
+                          ``runs/signoff.csv`` (setup +21.6 ps, hold +1.1 ps)
+top_signoff       0 s     not run
+eco_top           0 s     not run
+================= ======= ==================================================================
+
+``signoff run --release``: ``SIGNOFF PASS srh_pipe_eco: 30 passed`` (ended
+19:05:50); the other levels got none. The run's ``make signoff`` was left
+to end on its own, with ``not signed off: pipe_signoff top_layout
+top_signoff eco_top checks eco_top_signoff eco_checks handoff``: its top
+was never built, so the top's steps, the checks and the hand-off did not
+run.
+
+The pipe's input hold
+~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   slack hold/func/FF -0.002264 ns (at least 0), tw_data[50] to u_sid_table.write_data[50]$_DFF_P_/D;
+         1 of 15815 endpoints miss, by 0.002264 ns in all
+
+The hold ECO repaired paths from the inputs to 0 ps only, and the
+sign-off's timing read 2.3 ps less on this one. The ECO now repairs them
+to 5 ps.
+
+The top's hold at hdr_valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   final |       0 |    1270 |            0 |    +0.2% |  -9.951 | -15.974 | u_pipe1/hdr_valid
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Error: grt.tcl, 95 global route: 0 setup endpoints below -20 ps (), hold WNS -10.0 ps
+
+With no delay cell on its stem, the pipe's ``hdr_valid`` reads 85.0 ps of
+setup at SS and 104.9 ps of hold at FF in the pipe's model (setup 206 ps
+in the run of 75ea93e).
+The pin feeds two branches: the input register's clock gate enable, which
+holds the setup arc, and ``u_ctrl.valid[0]``, which holds the hold arc
+with 9.3 ps at FF and 224 ps of setup in the pipe's flow. The top can
+only delay the whole pin, and its repair stopped once the pin's setup
+stood at its 30 ps margin. The pipe's flow now times the pin's hold from
+40 ps before the mean arrival, so that its own repair delays the branch
+into ``u_ctrl.valid[0]`` and leaves the gate's branch alone.
+
 Release run of 220a665
 ----------------------
 

@@ -79,3 +79,6 @@ release6_pipe,srh_pipe,hold ECO,,,,0,,,2026-12-28,220a665,"release run of 220a66
 scratch_pipe_eco_retry,srh_pipe,hold ECO,,,,0,188,,2026-12-28,220a665,"scratch copy of release6's routed pipe: a retry inside the same session found the pin but the second detailed route stalled at 188 markers for 64 iterations; the ECO now routes in its own session"
 scratch_top_port_register,srh_slice,repair on extracted wires,,,,0,0,,2026-12-28,220a665,"scratch copy of release5's routed top with port_registers.tcl: u_arbiter.g_queue[1].in_policy[0] moved to clknet_leaf_53_clk_pin; route after repair 0 markers; extracted: +9.5 ps from the registers' mean at SS (was +35.4)"
 scratch_pipe_eco_sessions,srh_pipe,hold ECO,,,,0,0,5866,2026-12-28,220a665,"scratch copy of release6's routed pipe with the hold ECO in repair and route sessions: attempt 0 stopped on DRT-1231 at u_ctrl.valid[5] SI, attempt 1 cleared 13 nets of 5 cells and ended with 0 markers; 293 cells added; 52.90% utilization; no hold cell on the hdr_valid stem"
+release7_pipe,srh_pipe,final,27.3,0,-2.3,0,0,5866,2026-12-28,67bbefc,"release run of 67bbefc; hold ECO 293 cells, route retried once after DRT-1231 at u_ctrl.valid[5] SI, 0 markers; 52.90% utilization; SIGNOFF FAIL srh_pipe (27 passed): hold -2.3 ps at FF from tw_data[50] (ECO repaired input paths to 0 ps); synthesized 19856 cells, size PASS"
+release7_slice,srh_slice,global route,32.0,0,-10.0,0,,,2026-12-28,67bbefc,"release run of 67bbefc; the global route's gate stopped the top: the repair (1270 hold buffers) left u_pipe1/hdr_valid at -9.95 ps of hold at FF, unable to delay the pin further within its 30 ps setup margin (pipe model: setup 85.0 ps SS, hold 104.9 ps FF)"
+release7_pipe_eco,srh_pipe_eco,kit-update ECO,21.6,0,1.1,0,0,,2026-12-28,67bbefc,"release run of 67bbefc; 12 of 27350 cells changed (0.04%), no barred cell, 2 macros in place; SIGNOFF PASS srh_pipe_eco (29 passed); --release PASS (30 passed)"

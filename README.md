@@ -19,29 +19,36 @@ a kit-update ECO (barred cells, 12% more M1 to M5 capacitance).
 REPLACE-C-SID follows RFC 9800 (Compressed SRv6 Segment List Encoding)
 from commit ecf1309 on: the index is `DA[126:127]` at every block length,
 C-SID *i* is bytes 4*i* to 4*i* + 3 of its container, and a zero C-SID
-ends the container.
+ends the container. No release run of this RTL has signed off every level
+yet. The two that built it (`runs/release.rst`) gave:
 
-The release run that stands is that of commit 75ea93e (2026-12-28,
-"Release run of 75ea93e" in `runs/release.rst`), the first on this RTL.
-It gave:
-
-| Level | Sign-off (recorded) | `--release` |
+| Level | Release run of 75ea93e | Release run of 67bbefc |
 |---|---|---|
-| `srh_pipe` | SIGNOFF PASS, 27 passed; setup +30.4 ps, hold +8.4 ps | SIGNOFF PASS, 28 passed |
-| `srh_pipe_eco` | SIGNOFF PASS, 29 passed; setup +19.3 ps, hold +8.9 ps | SIGNOFF PASS, 30 passed |
-| `srh_slice` | SIGNOFF FAIL, 28 passed; setup -6.7 ps at SS, `hdrN_valid` into each pipe | not run |
-| `srh_slice_eco` | SIGNOFF FAIL, 28 passed; setup -18.8 ps on the same path; one port register 50.8 ps from the mean at FF (limit 50) | not run |
+| `srh_pipe` | SIGNOFF PASS, 27 passed (setup +30.4 ps, hold +8.4 ps); `--release` PASS | SIGNOFF FAIL, 27 passed: hold -2.3 ps at FF from `tw_data[50]` |
+| `srh_pipe_eco` | SIGNOFF PASS, 29 passed; `--release` PASS | SIGNOFF PASS, 29 passed (setup +21.6 ps, hold +1.1 ps); `--release` PASS, 30 passed |
+| `srh_slice` | SIGNOFF FAIL, 28 passed: setup -6.7 ps at SS, `hdrN_valid` into each pipe | not built: the global route's gate stopped it at -10.0 ps of hold at FF on `u_pipe1/hdr_valid` |
+| `srh_slice_eco` | SIGNOFF FAIL, 28 passed: setup -18.8 ps there, port skew 50.8 ps at FF | not built |
+| `make checks`, `make eco-checks` | FAIL on the pipe's utilization alone, 53.07% | not run; the pipe stood at 52.90% |
 
-The bench's eleven runs passed on the final netlists of all four levels,
-the size check passed at both levels, and the hand-off comparison passed.
-`make checks` and `make eco-checks` failed on the pipe's utilization
-alone (53.07%, against 52% with a 1-point bound). Commit 220a665 times the
-parser inputs at 550 ps in the pipe's flow, so that no hold cell sits on
-the `hdr_valid` stem, and commit 67bbefc makes the top's repair move a
-port register that sits more than 25 ps from the mean and runs the pipe's
-hold ECO route in a session of its own. The release run of 220a665
-stopped in that route (`runs/release.rst`). A release run of 67bbefc
-began at 16:38 UTC on 2026-12-28.
+In the run of 75ea93e the bench's eleven runs passed on the final
+netlists of all four levels, the size check passed at both levels, and
+the hand-off comparison passed.
+
+Each miss has a change in the flow, each tried on a scratch copy of the
+run's databases, none yet in a release run:
+
+- The pipe's flow times the parser inputs at 550 ps for setup, so no delay
+  cell sits on the `hdr_valid` stem (commit 220a665; the model's setup arc
+  went from 206 to 85.0 ps).
+- The pipe's flow times `hdr_valid`'s hold from 40 ps before the mean
+  arrival, so that the pipe delays the branch into `u_ctrl.valid[0]`,
+  which the top cannot reach alone; and the pipe's hold ECO repairs
+  input paths to 5 ps, no longer 0 (commit 6035f5d).
+- The top's repair on extracted wires moves a port register more than
+  25 ps from the registers' mean to a nearer leaf (commit 67bbefc).
+- The pipe's hold ECO routes in a session of its own, retried by the
+  make recipe after a pin without an access point (commit 67bbefc; it
+  retried once in the run of 67bbefc and routed clean).
 
 The figures below are those of the fourth release run, of commit 31d8758
 with the RTL before the mend ("Release run of 31d8758"). That run passed
@@ -81,10 +88,9 @@ eco-checks` and `make handoff handoff-compare` inside `make signoff`, and
 
 Closed:
 - REPLACE-C-SID under RFC 9800 in the RTL (commit ecf1309), the interface
-  specification, the reference model and the directed cases; `make ci`
-  passed, 10 of 10, on a fresh clone of commit 75ea93e with an empty HOME.
-  The directed cases passed on the final netlists of all four levels in
-  the release run of 75ea93e.
+  specification, the reference model and the directed cases. The directed
+  cases passed on the final netlists of all four levels in the release run
+  of 75ea93e.
 - Both levels and both ECOs of the RTL before the mend passed the
   sign-off command, recorded and under `--release`, in the fourth release
   run (table above).
@@ -99,18 +105,24 @@ Closed:
   netlists, SPEF and SDCs by mode, for the slice and the pipe
   (`doc/integration.rst`).
 - The pipe's two surviving mutants (22 and 102 in the draw on the mended
-  RTL), proven equivalent (`make checks-formal`); the top's one survivor
-  caught by the bench's `reset_min` run.
+  RTL), proven equivalent (`make checks-formal`, which passed on a fresh
+  clone of commit 67bbefc in 16 minutes, its two variants failing as they
+  must); the top's one survivor caught by the bench's `reset_min` run.
 - The interface specification, the plan, the design review, the RTL
   (frozen at commit ecf1309), the reference model, the self-checking
   testbench with coverage, mutants and gate-level runs, and the own checks
   with their fail-once tests (`doc/checks.rst`).
 
 Open:
-- Release 1.0 itself: a release run with every level signed off on the
-  mended RTL and every own check and the hand-off passing. The size check
-  passed at both levels at the settings of 24,000 cells a pipe and 12,000
-  at the top in the run of 75ea93e (19,856 and 6,875 synthesized cells).
+- Release 1.0 itself: a release run of the current commit with every
+  level signed off on the mended RTL, recorded and under `--release`, and
+  every own check and the hand-off passing. The size check passed at both
+  levels at the settings of 24,000 cells a pipe and 12,000 at the top in
+  the runs of 75ea93e and 67bbefc (19,856 and 6,875 synthesized cells).
+- The pipe's utilization, 52.90% in the run of 67bbefc, is 0.1 point from
+  the check's bound; hold cells are about 4,000 of its cells.
+- The pipe's hold ECO may stop on a pin without an access point more than
+  once: the route is tried three times (`flow/srh_pipe/README.md`).
 - The top's first route peaked at 16.9 GB in the run of 75ea93e; 21.5 GB
   in the build of commit 584130c.
 - The pipe's flow keeps `optimize_mirroring`. Its databases were the same
@@ -148,8 +160,8 @@ memory, about 40 GB of disk for `build/`.
 | `python3 scripts/compare_builds.py A B` | Two builds of the top, stage by stage |
 
 The test command is `make ci`; `.ci/run` installs what it uses and runs
-it. It passed, 10 of 10, on a fresh clone of commit 67bbefc with an empty
-HOME (2026-12-28, 16:39 to 16:50 UTC).
+it. It passed, 10 of 10, on a fresh clone of commit 6035f5d with an empty
+HOME (2026-12-28, 19:36 to 19:45 UTC).
 
 `build/` holds every result and is not committed. Each flow stage reruns
 only when the content of its inputs changes.

@@ -111,7 +111,7 @@ pipe-eco-steps:
 # Detailed route of the hold ECO, tried again while the router stops on a new
 # pin without an access point (DRT-1231): the pin goes on a list, and the nets
 # of its cell and of the cells beside it lose their wires.
-PIPE_ECO_RETRIES = 2
+PIPE_ECO_RETRIES = 4
 define pipe_eco_route
 	rm -f $(PIPE)/reports/5_2_eco_access_pins.txt
 	for attempt in $$(seq 0 $(PIPE_ECO_RETRIES)); do \

@@ -67,6 +67,27 @@ stood at its 30 ps margin. The pipe's flow now times the pin's hold from
 40 ps before the mean arrival, so that its own repair delays the branch
 into ``u_ctrl.valid[0]`` and leaves the gate's branch alone.
 
+Scratch build of 6035f5d
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of this run's build with the two pipe changes of commit 6035f5d
+(not a release run) rebuilt the pipe from its floorplan: 3,387, 5 and 288
+hold cells after the tree, after legalization and on global-route wires
+(3,386, 5 and 284 in the run), and global-route slack of +28.6 ps setup
+at SS and +9.1 ps hold at FF. Its hold ECO added 217 cells, and each of
+its three route attempts stopped on a new pin without an access point::
+
+    [ERROR DRT-1231] Pin u_encap.containers\[320\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_format.rw_data\[537\]$_SDFF_PN0_/D does not have access point
+    [ERROR DRT-1231] Pin u_ctrl.valid\[5\]$_SDFF_PN0_/SI does not have access point
+    [ERROR DRT-1231] Pin u_encap.e5_length\[5\]$_DFF_P_/SE does not have access point
+    hold ECO: a pin without an access point in every attempt
+
+so ``make pipe-eco`` failed there. A fourth attempt, run by hand on the
+same repaired database with the four pins listed, ended with 0 markers
+(1,672, 175, 7 and 0 violations). The recipe now makes up to five
+attempts. The top was not built on this pipe: the run would not have ended
+inside the session.
 Release run of 220a665
 ----------------------
 

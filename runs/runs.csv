@@ -82,3 +82,4 @@ scratch_pipe_eco_sessions,srh_pipe,hold ECO,,,,0,0,5866,2026-12-28,220a665,"scra
 release7_pipe,srh_pipe,final,27.3,0,-2.3,0,0,5866,2026-12-28,67bbefc,"release run of 67bbefc; hold ECO 293 cells, route retried once after DRT-1231 at u_ctrl.valid[5] SI, 0 markers; 52.90% utilization; SIGNOFF FAIL srh_pipe (27 passed): hold -2.3 ps at FF from tw_data[50] (ECO repaired input paths to 0 ps); synthesized 19856 cells, size PASS"
 release7_slice,srh_slice,global route,32.0,0,-10.0,0,,,2026-12-28,67bbefc,"release run of 67bbefc; the global route's gate stopped the top: the repair (1270 hold buffers) left u_pipe1/hdr_valid at -9.95 ps of hold at FF, unable to delay the pin further within its 30 ps setup margin (pipe model: setup 85.0 ps SS, hold 104.9 ps FF)"
 release7_pipe_eco,srh_pipe_eco,kit-update ECO,21.6,0,1.1,0,0,,2026-12-28,67bbefc,"release run of 67bbefc; 12 of 27350 cells changed (0.04%), no barred cell, 2 macros in place; SIGNOFF PASS srh_pipe_eco (29 passed); --release PASS (30 passed)"
+scratch_6035f5d_pipe,srh_pipe,hold ECO,28.6,0,9.1,0,0,,2026-12-28,6035f5d,"copy of the run of 67bbefc's build with the pipe changes of 6035f5d; global route +28.6 ps setup SS, +9.1 ps hold FF; hold ECO 217 cells; route attempts stopped on DRT-1231 at 2, 1 and 1 new pins; a fourth attempt by hand routed to 0 markers; the top was not built on it"

@@ -34,21 +34,24 @@ In the run of 75ea93e the bench's eleven runs passed on the final
 netlists of all four levels, the size check passed at both levels, and
 the hand-off comparison passed.
 
-Each miss has a change in the flow, each tried on a scratch copy of the
-run's databases, none yet in a release run:
+Each miss has a change in the flow:
 
 - The pipe's flow times the parser inputs at 550 ps for setup, so no delay
-  cell sits on the `hdr_valid` stem (commit 220a665; the model's setup arc
-  went from 206 to 85.0 ps).
+  cell sits on the `hdr_valid` stem (commit 220a665; in the run of 67bbefc
+  the model's setup arc went from 206 to 85.0 ps).
 - The pipe's flow times `hdr_valid`'s hold from 40 ps before the mean
   arrival, so that the pipe delays the branch into `u_ctrl.valid[0]`,
   which the top cannot reach alone; and the pipe's hold ECO repairs
-  input paths to 5 ps, no longer 0 (commit 6035f5d).
+  input paths to 5 ps, no longer 0 (commit 6035f5d, not yet in a release
+  run).
 - The top's repair on extracted wires moves a port register more than
-  25 ps from the registers' mean to a nearer leaf (commit 67bbefc).
+  25 ps from the registers' mean to a nearer leaf (commit 67bbefc; tried
+  on a scratch copy of the run of 75ea93e, +35.4 to +9.5 ps at SS; the
+  run of 67bbefc stopped before it).
 - The pipe's hold ECO routes in a session of its own, retried by the
   make recipe after a pin without an access point (commit 67bbefc; it
-  retried once in the run of 67bbefc and routed clean).
+  retried once in the run of 67bbefc and routed clean), up to five
+  attempts (the current commit).
 
 The figures below are those of the fourth release run, of commit 31d8758
 with the RTL before the mend ("Release run of 31d8758"). That run passed
@@ -121,8 +124,14 @@ Open:
   the runs of 75ea93e and 67bbefc (19,856 and 6,875 synthesized cells).
 - The pipe's utilization, 52.90% in the run of 67bbefc, is 0.1 point from
   the check's bound; hold cells are about 4,000 of its cells.
-- The pipe's hold ECO may stop on a pin without an access point more than
-  once: the route is tried three times (`flow/srh_pipe/README.md`).
+- The pipe's hold ECO stops on pins without an access point, and clearing
+  their nets only moves the stop: a scratch rebuild of commit 6035f5d
+  needed four route attempts, one pin each time. The recipe makes up to
+  five (`flow/srh_pipe/README.md`). The cause, most likely the hold cells'
+  places beside flop pins, is not found.
+- The change for the top's hold at `hdr_valid` (commit 6035f5d) has not
+  been tried at the top: the scratch pipe with it reached a routed hold
+  ECO, but the top was not built on it.
 - The top's first route peaked at 16.9 GB in the run of 75ea93e; 21.5 GB
   in the build of commit 584130c.
 - The pipe's flow keeps `optimize_mirroring`. Its databases were the same

@@ -230,7 +230,8 @@ access point (DRT-1231). The repair writes `5_2_eco_repair.odb` and the
 detailed route runs in a session of its own: when the router stops on a
 pin without an access point, the make recipe lists the pin and runs the
 route again on the repaired database, with the nets of that pin's cell and
-of its row neighbours cleared (at most three attempts). A second route in
+of its row neighbours cleared (at most five attempts; one rebuild needed
+four). A second route in
 the failed session stalled at 188 markers on untouched nets.
 
 ## GDS and views

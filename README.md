@@ -117,7 +117,7 @@ Closed:
   with their fail-once tests (`doc/checks.rst`).
 
 Open:
-- Release 1.0 itself: a release run of the current commit with every
+- Release 1.0 itself: a release run of commit 64eb5af or later with every
   level signed off on the mended RTL, recorded and under `--release`, and
   every own check and the hand-off passing. The size check passed at both
   levels at the settings of 24,000 cells a pipe and 12,000 at the top in
@@ -169,8 +169,9 @@ memory, about 40 GB of disk for `build/`.
 | `python3 scripts/compare_builds.py A B` | Two builds of the top, stage by stage |
 
 The test command is `make ci`; `.ci/run` installs what it uses and runs
-it. It passed, 10 of 10, on a fresh clone of commit 6035f5d with an empty
-HOME (2026-12-28, 19:36 to 19:45 UTC).
+it. It passed, 10 of 10, on a fresh clone of commit 64eb5af with an empty
+HOME (2026-12-28, 20:05 to 20:13 UTC); the commit after it changes this
+sentence only.
 
 `build/` holds every result and is not committed. Each flow stage reruns
 only when the content of its inputs changes.

@@ -8,9 +8,9 @@
 # arbiter missed hold at FF by 0.9 ps, where no path of the estimate had
 # less than 16.8 ps.
 # This stage extracts the routed top, puts a buffer at each pipe input whose
-# slew is within 5% of that limit, repairs any other slew or load miss and
-# hold at SS and FF with the tree's 10 ps margin, and routes the changed
-# nets again. With nothing to change, the routed database goes on as it is.
+# slew is within 5% of that limit, repairs any other slew or load miss,
+# setup at SS to 10 ps, and hold at SS and FF with the tree's 10 ps margin,
+# and routes the changed nets again. With nothing to change, the routed database goes on as it is.
 
 source flow/srh_slice/settings.tcl
 source flow/srh_slice/settings_cts.tcl
@@ -67,6 +67,7 @@ if {$step eq "repair"} {
   write_text [report_file 5_2_repair pipe_input_buffers] [join $buffered \n]
   puts "== 5_2_repair pipe input buffers\n[llength $buffered] pins"
   repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin $extracted_setup_margin -skip_gate_cloning
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin \
     -max_buffer_percent $hold_buffer_percent

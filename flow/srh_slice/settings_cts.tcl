@@ -39,6 +39,10 @@ set route_hold_margin 20
 set route_slew_margin 30
 set route_setup_floor -20
 set route_hold_floor -5
+# Setup repair on extracted wires after detailed route (ps): a path that
+# the global-route estimate left just positive can read a few ps short once
+# extracted (-3.1 ps at SS into the policy RAM's address in one run)
+set extracted_setup_margin 10
 set route_iterations 64
 
 # Fill, every row to the taps

@@ -113,14 +113,21 @@ pipe 1 routed to 161.1 ps of slew at SS after extraction, against the
 pipe's 150 ps. `route_repair.tcl` therefore extracts the routed top
 (`5_2_route.odb`) in a session of its own, puts a BUFx4 at each pipe input
 whose slew is within 5% of the pipe's limit, runs repair_design with a 5%
-margin and hold repair at SS and FF with the tree's 10 ps margin on the
-extracted wires, legalizes only the new and resized cells,
+margin, setup repair at SS to 10 ps and hold repair at SS and FF with the
+tree's 10 ps margin on the extracted wires, legalizes only the new and resized cells,
 clears the wires of their nets and of their neighbours' nets and routes
 again, as the kit-update ECO does. With nothing to change, `5_2_route.odb`
 goes on as `5_route.odb`. On the routed top of that run it buffered two
 pins (161.1 and 142.9 ps) and changed nothing else. Hold repair came later:
 in the next run a scan path in the arbiter missed hold at FF by 0.9 ps
 after routing, where global routing had left no path under 16.8 ps.
+Setup repair to 10 ps at SS came last, ahead of the hold repair: in the
+release run of ba38928 the path from an arbiter queue's occupancy flop to
+the policy RAM's address read -3.1 ps on extracted wires, which the
+session reported and did not repair. On a copy of that routed top the
+setup repair swapped one cell's threshold voltage and the session read
++31.6 ps of setup at SS, with 11 of 25,276 cells changed and 0 markers
+after the route.
 
 Port registers come first in the same session. A core_clk register that
 starts a path to an output port (a chain end that drives `scan_out`) and

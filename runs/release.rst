@@ -1,6 +1,100 @@
 Release runs
 ============
 
+Release run of ba38928
+----------------------
+
+``make signoff`` on a clean checkout of commit ba38928 with an empty
+``build/``, 15 cores, 2026-12-28, begun at 20:22:18 UTC. The checkout was
+not changed during the run. A watcher ran ``signoff run --release -j 4``
+on each level once ``make signoff`` had recorded its sign-off, each with
+its own ``--out`` under ``build/release``. It ended at 00:05 on
+2026-12-29 with ``not signed off: top_signoff checks``.
+
+Steps and times
+~~~~~~~~~~~~~~~
+
+================= ======= ==================================================================
+Step              Time    Result
+================= ======= ==================================================================
+pipe_layout       5507 s  ok: the hold ECO added 205 cells (186 hold buffers on extracted
+                          wires); its route stopped on DRT-1231 in four attempts, one or two
+                          new pins each, and the fifth, with 40 nets cleared, ended with 0
+                          markers; 52.8% utilization; peak 11.8 GB
+pipe_signoff      831 s   ``SIGNOFF PASS srh_pipe: 28 passed``, recorded (setup +28.4 ps,
+                          hold +3.5 ps; 19,856 synthesized cells)
+top_layout        4305 s  ok: global route +27.3 ps hold at SS and +19.6 ps at FF after the
+                          gate's repair; detailed route 0 markers; the repair on extracted
+                          wires added 10 cells and routed again, 0 markers; peak 23.3 GB
+eco_pipe          1780 s  ok: 3 of 27,264 cells changed, no barred cell, SRAMs in place
+top_signoff       1717 s  ``SIGNOFF FAIL srh_slice (not signed off): 28 passed; failed:
+                          slack``, recorded: setup -3.1 ps at SS (hold +11.0 ps)
+eco_top           1175 s  ok: 93 of 25,286 cells changed (0.37%), no barred cell
+eco_pipe_signoff  790 s   ``SIGNOFF PASS srh_pipe_eco: 29 passed``, recorded (setup
+                          +18.4 ps, hold +4.0 ps)
+checks            1266 s  FAIL: ``flat_timing`` read the same -3.1 ps; the other 9 checks
+                          passed; the kit's tests did not run after it
+eco_top_signoff   1856 s  ``SIGNOFF PASS srh_slice_eco: 30 passed``, recorded (setup
+                          +18.3 ps, hold +9.5 ps)
+eco_checks        1243 s  ok: all 9 checks and the 4 fail-once tests passed; flat timing
+                          worst slack 7.6 ps over 4 sessions
+handoff           576 s   ok: ``model_compare: PASS, 112 interface figures in 2 sessions,
+                          the model nowhere optimistic by more than 10 ps``
+================= ======= ==================================================================
+
+``signoff run --release``, each with its own ``--out``: ``SIGNOFF PASS
+srh_pipe: 29 passed`` and ``SIGNOFF PASS srh_pipe_eco: 30 passed``.
+``srh_slice`` got none, since it failed its sign-off.
+``SIGNOFF PASS srh_slice_eco: 31 passed`` under ``--release`` (00:05 to
+00:38).
+
+This is the first release run of the mended RTL in which the pipe, the
+pipe's ECO and the ECO'd slice all signed off, and the first in which the
+top passed its global-route gate: ``hdr_valid``'s hold, timed in the pipe
+from 40 ps before the mean arrival (commit 6035f5d), left no miss at the
+top. The pipe's hold ECO repaired its input paths to 5 ps, and the pipe's
+sign-off read +3.5 ps of hold where the run of 67bbefc read -2.3.
+
+The frozen slice's setup miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 234 s
+           fail setup/func/SS: -0.003129 ns (at least 0), u_arbiter.g_queue[3].occupied[0]$_SDFFE_PN0P_/QN
+                to u_store.u_policy.u_ram/addr_in[0]; 1 of 8733 endpoints miss, by 0.003129 ns in all
+
+The path runs from an arbiter queue's occupancy flop (fanout 14, 147 ps
+of slew) through five gates and three placement buffers to the policy
+RAM's address, whose last wire took 51.4 ps. After global routing the
+worst setup was -0.9 ps at ``scan_out[31]``; after detailed routing the
+top's repair on extracted wires read -3.1 ps on this path before and
+after its work, since it repaired slew and hold, not setup. The flat timing
+of ``make checks`` read the same -3.1 ps. The kit-update ECO repairs
+setup on its own extraction, and the ECO'd slice passed with +18.3 ps.
+
+The repair on extracted wires now repairs setup to 10 ps before hold
+(the commit after this record). A copy of this run's routed top, before
+that repair, gave SCRATCH9_LINE
+
+The pipe's hold ECO route
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each attempt stopped in its first or second rip-up iteration on pins
+without an access point, after pin access itself had found none missing
+(``#stdCellPinNoAp = 0``)::
+
+    u_encap.e7_rewrite\[391\]$_DFF_P_/SI
+    u_segment.e3_srh_tail\[2\]$_DFF_P_/SI
+    u_encap.containers\[320\]$_DFF_P_/D
+    u_format.rw_data\[537\]$_SDFF_PN0_/D
+    u_encap.e5_length\[5\]$_DFF_P_/SE
+
+Three of the five are pins that the scratch rebuild of 6035f5d met too.
+The fifth attempt, the last that the recipe allows, ended with 0 markers
+after 40 nets were cleared. The cause is still not found; the recipe's
+five attempts were just enough here.
+
 Release run of 67bbefc
 ----------------------
 

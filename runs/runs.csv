@@ -83,3 +83,7 @@ release7_pipe,srh_pipe,final,27.3,0,-2.3,0,0,5866,2026-12-28,67bbefc,"release ru
 release7_slice,srh_slice,global route,32.0,0,-10.0,0,,,2026-12-28,67bbefc,"release run of 67bbefc; the global route's gate stopped the top: the repair (1270 hold buffers) left u_pipe1/hdr_valid at -9.95 ps of hold at FF, unable to delay the pin further within its 30 ps setup margin (pipe model: setup 85.0 ps SS, hold 104.9 ps FF)"
 release7_pipe_eco,srh_pipe_eco,kit-update ECO,21.6,0,1.1,0,0,,2026-12-28,67bbefc,"release run of 67bbefc; 12 of 27350 cells changed (0.04%), no barred cell, 2 macros in place; SIGNOFF PASS srh_pipe_eco (29 passed); --release PASS (30 passed)"
 scratch_6035f5d_pipe,srh_pipe,hold ECO,28.6,0,9.1,0,0,,2026-12-28,6035f5d,"copy of the run of 67bbefc's build with the pipe changes of 6035f5d; global route +28.6 ps setup SS, +9.1 ps hold FF; hold ECO 217 cells; route attempts stopped on DRT-1231 at 2, 1 and 1 new pins; a fourth attempt by hand routed to 0 markers; the top was not built on it"
+release8_pipe,srh_pipe,final,28.4,0,3.5,0,0,5857,2026-12-28,ba38928,"release run of ba38928; hold ECO 205 cells, route stopped on DRT-1231 in four attempts and routed to 0 markers in the fifth; 52.8% utilization; SIGNOFF PASS srh_pipe (28 passed); --release PASS (29 passed); synthesized 19856 cells"
+release8_slice,srh_slice,final,-3.1,-3.1,11.0,0,0,,2026-12-28,ba38928,"release run of ba38928; global-route gate passed (+27.3 ps hold SS, +19.6 ps FF); detailed route and the route after the repair 0 markers; SIGNOFF FAIL srh_slice (28 passed): setup -3.1 ps at SS, u_arbiter.g_queue[3].occupied[0] to u_store.u_policy.u_ram/addr_in[0]; the repair on extracted wires did not repair setup"
+release8_pipe_eco,srh_pipe_eco,kit-update ECO,18.4,0,4.0,0,0,,2026-12-28,ba38928,"release run of ba38928; 3 of 27264 cells changed, no barred cell; SIGNOFF PASS srh_pipe_eco (29 passed); --release PASS (30 passed)"
+release8_slice_eco,srh_slice_eco,kit-update ECO,18.3,0,9.5,0,0,,2026-12-28,ba38928,"release run of ba38928; 93 of 25286 cells changed (0.37%), no barred cell; SIGNOFF PASS srh_slice_eco (30 passed); --release PASS (31 passed); eco-checks passed (flat worst slack 7.6 ps); model_compare PASS"

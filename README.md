@@ -19,84 +19,74 @@ a kit-update ECO (barred cells, 12% more M1 to M5 capacitance).
 REPLACE-C-SID follows RFC 9800 (Compressed SRv6 Segment List Encoding)
 from commit ecf1309 on: the index is `DA[126:127]` at every block length,
 C-SID *i* is bytes 4*i* to 4*i* + 3 of its container, and a zero C-SID
-ends the container. No release run of this RTL has signed off every level
-yet. The two that built it (`runs/release.rst`) gave:
+ends the container. The release run of commit ba38928 (`runs/release.rst`,
+"Release run of ba38928") built that RTL at every level:
 
-| Level | Release run of 75ea93e | Release run of 67bbefc |
-|---|---|---|
-| `srh_pipe` | SIGNOFF PASS, 27 passed (setup +30.4 ps, hold +8.4 ps); `--release` PASS | SIGNOFF FAIL, 27 passed: hold -2.3 ps at FF from `tw_data[50]` |
-| `srh_pipe_eco` | SIGNOFF PASS, 29 passed; `--release` PASS | SIGNOFF PASS, 29 passed (setup +21.6 ps, hold +1.1 ps); `--release` PASS, 30 passed |
-| `srh_slice` | SIGNOFF FAIL, 28 passed: setup -6.7 ps at SS, `hdrN_valid` into each pipe | not built: the global route's gate stopped it at -10.0 ps of hold at FF on `u_pipe1/hdr_valid` |
-| `srh_slice_eco` | SIGNOFF FAIL, 28 passed: setup -18.8 ps there, port skew 50.8 ps at FF | not built |
-| `make checks`, `make eco-checks` | FAIL on the pipe's utilization alone, 53.07% | not run; the pipe stood at 52.90% |
+| Level | Release run of ba38928 |
+|---|---|
+| `srh_pipe` | SIGNOFF PASS, 28 passed (setup +28.4 ps, hold +3.5 ps); `--release` PASS, 29 passed |
+| `srh_pipe_eco` | SIGNOFF PASS, 29 passed (setup +18.4 ps, hold +4.0 ps); `--release` PASS, 30 passed |
+| `srh_slice` | SIGNOFF FAIL, 28 passed: setup -3.1 ps at SS, `u_arbiter.g_queue[3].occupied[0]` to `u_store.u_policy.u_ram/addr_in[0]` |
+| `srh_slice_eco` | SIGNOFF PASS, 30 passed (setup +18.3 ps, hold +9.5 ps); `--release` PASS, 31 passed |
+| `make checks` | FAIL: flat timing, the same -3.1 ps; the other 9 checks passed; the kit's tests did not run after it |
+| `make eco-checks` | PASS, 9 checks and 4 fail-once tests |
+| `make handoff handoff-compare handoff-selftest` | PASS |
 
-In the run of 75ea93e the bench's eleven runs passed on the final
-netlists of all four levels, the size check passed at both levels, and
-the hand-off comparison passed.
+The slice after the kit-update ECO, the product, signed off; the frozen
+slice missed by 3.1 ps, so the release is not signed off. The top's repair
+on extracted wires repaired slew and hold but not setup. It now repairs
+setup at SS to 10 ps first (commit 098f486); on a copy of this run's
+routed top that read +31.6 ps, SCRATCH9_README. No release run of
+commit 098f486 or later has been made.
 
-Each miss has a change in the flow:
-
-- The pipe's flow times the parser inputs at 550 ps for setup, so no delay
-  cell sits on the `hdr_valid` stem (commit 220a665; in the run of 67bbefc
-  the model's setup arc went from 206 to 85.0 ps).
-- The pipe's flow times `hdr_valid`'s hold from 40 ps before the mean
-  arrival, so that the pipe delays the branch into `u_ctrl.valid[0]`,
-  which the top cannot reach alone; and the pipe's hold ECO repairs
-  input paths to 5 ps, no longer 0 (commit 6035f5d, not yet in a release
-  run).
-- The top's repair on extracted wires moves a port register more than
-  25 ps from the registers' mean to a nearer leaf (commit 67bbefc; tried
-  on a scratch copy of the run of 75ea93e, +35.4 to +9.5 ps at SS; the
-  run of 67bbefc stopped before it).
-- The pipe's hold ECO routes in a session of its own, retried by the
-  make recipe after a pin without an access point (commit 67bbefc; it
-  retried once in the run of 67bbefc and routed clean), up to five
-  attempts (the current commit).
-
-The figures below are those of the fourth release run, of commit 31d8758
-with the RTL before the mend ("Release run of 31d8758"). That run passed
-the sign-off command at every level, recorded and under `--release`.
+The bench's eleven runs, the directed REPLACE-C-SID cases among them,
+passed on the final netlists of all four levels in that run (the
+sign-off's gatesim, 22 of 22 items at each level), and the size check
+passed at both levels (19,856 and 6,875 synthesized cells).
 
 ## Targets and results
 
-The ECO'd slice under the updated kit, fourth release run (commit
-31d8758): the sign-offs (their reports; `runs/signoff.csv` now holds the
-top of commit 584130c), `make checks`, `make
-eco-checks` and `make handoff handoff-compare` inside `make signoff`, and
-`scripts/cell_classes.py` on its ECO'd databases.
+The ECO'd slice under the updated kit, release run of commit ba38928:
+its two ECO sign-offs, `make eco-checks` and `make handoff handoff-compare`
+inside `make signoff`, and `scripts/cell_classes.py` on its ECO'd
+databases. `runs/signoff.csv` holds that run's recorded figures of all
+four levels.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, pipe | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty, 5% OCV | setup +21.0 ps, hold +5.2 ps | pipe ECO sign-off |
-| Core clock, top (pipe as its model) | as above | setup +24.7 ps, hold +14.6 ps | slice ECO sign-off |
-| Flat timing of the slice | no negative slack, SS and FF, both modes | setup +24.7 ps at SS, hold +10.0 ps at FF | `make eco-checks` |
-| List return, requests, segment select (flat) | positive slack | setup +182.3, +425.9 and +216.8 ps at SS; hold +56.1, +68.9 and +11.4 ps at FF | same |
-| Clock insertion and skew, flat from `clk` | at most 595 ps and 100 ps | 514.4 ps and 53.1 ps at SS | same |
-| Slew, capacitance | Liberty's and the SDC's limits | met; worst slew 135.1 ps at a pipe input pin (limit 150 ps) | slice ECO sign-off |
-| Static IR drop | 2.5% a rail: pipe 0.3%, top 2.2% | pipe 0.23% VDD, 0.26% VSS; top 0.64% VDD, 1.52% VSS | both ECO sign-offs |
+| Core clock, pipe | 1.0 GHz at SS, 30 ps setup and 10 ps hold uncertainty, 5% OCV | setup +18.4 ps, hold +4.0 ps | pipe ECO sign-off |
+| Core clock, top (pipe as its model) | as above | setup +18.3 ps, hold +9.5 ps | slice ECO sign-off |
+| Flat timing of the slice | no negative slack, SS and FF, both modes | setup +18.4 ps at SS, hold +7.6 ps at FF | `make eco-checks` |
+| List return, requests, segment select (flat) | positive slack | setup +140.5, +431.4 and +18.4 ps at SS; hold +39.0, +63.4 and +10.7 ps at FF | same |
+| Clock insertion and skew, flat from `clk` | at most 595 ps and 100 ps | 538.2 ps and 67.5 ps at SS | same |
+| Slew, capacitance | Liberty's and the SDC's limits | met; worst slew 134.8 ps at `u_pipe3/lst_list[124]` (limit 150 ps) | slice ECO sign-off |
+| Static IR drop | 2.5% a rail: pipe 0.3%, top 2.2% | pipe 0.23% VDD, 0.24% VSS; top 0.89% VDD, 1.53% VSS | both ECO sign-offs |
 | DRC and LVS | no class beyond a stock block's | pass at both levels | both ECO sign-offs |
-| Barred cells | none | none in 25,766 pipe and 20,992 top instances | ECO steps |
-| ECO change count | under 8% of each level's cells | pipe 1 of 27,322; slice 47 of 24,907 (0.19%) | same |
+| Barred cells | none | none in 25,710 pipe and 21,409 top instances | ECO steps |
+| ECO change count | under 8% of each level's cells | pipe 3 of 27,264; slice 93 of 25,286 (0.37%) | same |
 | Outlines, pins, SRAM places | unchanged by the ECO | unchanged | [frozen], eco_macros |
-| SLVT share | at most 25% of cells | pipe 1.31%, top 5.39%, slice 2.00% | `make eco-checks` |
-| Pipe outline and utilization | 1:1.6 within 1%, at most 11,200 um²; 52% | 83.808 x 133.38 um, 1:1.591, 11,178 um²; 52.8% | same |
+| SLVT share | at most 25% of cells | pipe 2.09%, top 5.40%, slice 2.66% | `make eco-checks` |
+| Pipe outline and utilization | 1:1.6 within 1%, at most 11,200 um²; 52% | 83.808 x 133.38 um, 1:1.591, 11,178 um²; 52.82% | same |
 | Top outline and channels | 2.4 to 2.6:1, at most 76,500 um²; channels at most 12 um | 432.0 x 176.58 um, 2.446:1, 76,283 um²; 4.32 um | same |
 | Throughput, encapsulation, latency | one header a cycle a pipe; one list a cycle; at most 13 cycles | 1000 in 1000 cycles; 1000 in 1000; 9 cycles | pipe sign-off, bench |
-| Coverage | 90% of lines and branches | pipe 99.74% and 98.88%, top 99.81% and 98.81% | frozen sign-offs |
+| Coverage | 90% of lines and branches | pipe 99.74% and 98.83%, top 99.81% and 98.78% | frozen sign-offs |
 | Scan | every chain shifts | 35 chains, 32,859 flops | `make eco-checks` |
-| Hand-off models against flat timing | within 10 ps, never optimistic | every port but the two resets (3067.4 ps optimistic on `ring_rst_n`); with the models of commit d063670 every port, the resets 20.4 ps pessimistic | `make handoff-compare`; `runs/handoff_bounds.rst` |
-| Cells, all levels | about 108,000 placed (an estimate) | 134,245: 4 x 27,323 pipe and 24,953 top cells, taps and SRAMs included | `scripts/cell_classes.py` |
+| Hand-off models against flat timing | within 10 ps, never optimistic | 112 interface figures, the models nowhere optimistic by more than 10 ps | `make handoff-compare` |
+| Cells, all levels | about 108,000 placed (an estimate) | 134,438: 4 x 27,267 pipe and 25,370 top cells, taps and SRAMs included | `scripts/cell_classes.py` |
 
 ## State
 
 Closed:
 - REPLACE-C-SID under RFC 9800 in the RTL (commit ecf1309), the interface
-  specification, the reference model and the directed cases. The directed
-  cases passed on the final netlists of all four levels in the release run
-  of 75ea93e.
+  specification, the reference model and the directed cases, which passed
+  on the final netlists of all four levels in the release run of ba38928.
+- The pipe, the pipe's kit-update ECO and the slice's kit-update ECO of
+  the mended RTL passed the sign-off command, recorded and under
+  `--release`, in the release run of ba38928; with them `make eco-checks`
+  and the hand-off comparison.
 - Both levels and both ECOs of the RTL before the mend passed the
   sign-off command, recorded and under `--release`, in the fourth release
-  run (table above).
+  run, of commit 31d8758.
 - The kit update: the updated platform copy (`make kit`), the scripted ECO
   of both levels on their routed databases (`flow/eco`) and its own checks.
 - Flat timing and the clock tree of both the frozen and the ECO'd slice
@@ -117,33 +107,32 @@ Closed:
   with their fail-once tests (`doc/checks.rst`).
 
 Open:
-- Release 1.0 itself: a release run of commit 64eb5af or later with every
-  level signed off on the mended RTL, recorded and under `--release`, and
-  every own check and the hand-off passing. The size check passed at both
-  levels at the settings of 24,000 cells a pipe and 12,000 at the top in
-  the runs of 75ea93e and 67bbefc (19,856 and 6,875 synthesized cells).
-- The pipe's utilization, 52.90% in the run of 67bbefc, is 0.1 point from
-  the check's bound; hold cells are about 4,000 of its cells.
+- Release 1.0 itself: the frozen slice missed setup by 3.1 ps at SS in the
+  release run of ba38928, and with it `make checks`, whose kit tests then
+  did not run. A release run of commit 098f486 or later, with the setup
+  repair on extracted wires, is still to be made.
 - The pipe's hold ECO stops on pins without an access point, and clearing
-  their nets only moves the stop: a scratch rebuild of commit 6035f5d
-  needed four route attempts, one pin each time. The recipe makes up to
-  five (`flow/srh_pipe/README.md`). The cause, most likely the hold cells'
-  places beside flop pins, is not found.
-- The change for the top's hold at `hdr_valid` (commit 6035f5d) has not
-  been tried at the top: the scratch pipe with it reached a routed hold
-  ECO, but the top was not built on it.
-- The top's first route peaked at 16.9 GB in the run of 75ea93e; 21.5 GB
-  in the build of commit 584130c.
+  their nets only moves the stop: the release run of ba38928 needed all
+  five attempts that the recipe allows (`flow/srh_pipe/README.md`), one
+  or two new pins each time, three of them the same as in a scratch
+  rebuild of commit 6035f5d. The cause is not found; a sixth pin would
+  stop the run.
+- The pipe's utilization, 52.82% in the run of ba38928, is 0.2 point from
+  the check's bound; hold cells are 3,886 of its 27,267 placed cells.
+- The top's first route peaked at 23.3 GB in the release run of ba38928.
 - The pipe's flow keeps `optimize_mirroring`. Its databases were the same
   byte for byte in the second, third and fourth release runs, so the
   command has repeated there, but the installed OpenROAD (26Q2) predates
   the upstream change that makes it deterministic.
-- Cells: 134,245 against the estimate of about 108,000 in the fourth run.
-  Hold and delay cells (19,593) are most of the excess, with the top's
-  repeaters (3,262); the plan's Sizes table gives every class. The top of
-  commit 584130c has 885 more than the fourth run's frozen top (25,792:
-  697 more hold and delay cells and 253 more leaf delay buffers in its
-  clock balance). Their recovery is the next work after the release.
+- Cells: 134,438 against the estimate of about 108,000 in the run of
+  ba38928. Hold and delay cells (19,932: 3,886 a pipe and 4,388 at the
+  top) are most of the excess, with the top's repeaters and fanout trees
+  (3,394); the plan's Sizes table gives every class for the fourth run.
+  Their recovery is the next work after the release.
+- `scripts/cell_classes.py` failed on the ECO'd databases of that run on
+  one buffer that the ECO's repair named `split`, with no number; the
+  script now classes it with the repeaters (the counts above are with
+  that change).
 
 ## Building
 
@@ -157,7 +146,7 @@ memory, about 40 GB of disk for `build/`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, model tests, testbench, mutants and coverage under `signoff`, the pipe's flow through placement, the early sign-off of both levels and the floorplan checks |
-| `make signoff` | Both levels to GDS, both ECOs, all four sign-offs, every own check and the hand-off, side by side (six to seven hours; 6 h 54 min in the fourth run) |
+| `make signoff` | Both levels to GDS, both ECOs, all four sign-offs, every own check and the hand-off, side by side (3 h 43 min in the release run of ba38928; 6 h 54 min in the fourth run) |
 | `make pipe-gds pipe-views` | The pipe to GDS and its views |
 | `make top-gds` | The top to GDS on the pipe's views |
 | `make kit kit-selftest kit-banned kit-margins` | The updated platform copy and its checks |
@@ -180,7 +169,7 @@ Peak memory of the heavy steps (largest single process):
 
 | Step | Peak | Run |
 |---|---|---|
-| Top, first detailed route (12 threads) | 21.5 GB | build A of commit 584130c (`runs/top_repeat.rst`); 36.5 GB in the fourth release run |
+| Top, first detailed route (12 threads) | 23.3 GB | release run of ba38928 (the largest process of its top layout step); 21.5 GB in build A of commit 584130c (`runs/top_repeat.rst`); 36.5 GB in the fourth release run |
 | Top, route after the repair on extracted wires | 17.4 GB | same |
 | Top, every other stage | at most 3.3 GB | same, sampled every 5 s |
 | Top's ECO route (6 threads) | 19.5 GB | fourth release run |
@@ -189,7 +178,7 @@ Peak memory of the heavy steps (largest single process):
 | Flat timing, one `sta` session (two run at a time) | 1.9 GB | fourth run's frozen databases |
 
 In `make signoff` the heaviest overlap is the top's first route beside
-the pipe ECO's route, at most 21.5 + 14.9 GB. The run prints each step's
+the pipe ECO's route, at most 23.3 + 14.9 GB. The run prints each step's
 peak on its status line.
 
 ## Documents

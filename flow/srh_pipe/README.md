@@ -230,8 +230,8 @@ access point (DRT-1231). The repair writes `5_2_eco_repair.odb` and the
 detailed route runs in a session of its own: when the router stops on a
 pin without an access point, the make recipe lists the pin and runs the
 route again on the repaired database, with the nets of that pin's cell and
-of its row neighbours cleared (at most five attempts; one rebuild needed
-four). A second route in
+of its row neighbours cleared (at most five attempts; a scratch rebuild
+needed four, and the release run of ba38928 all five). A second route in
 the failed session stalled at 188 markers on untouched nets.
 
 ## GDS and views
@@ -286,6 +286,8 @@ with none (1,537, 188, 139, 10 and 0). The ECO added 193 hold cells.
 
 The worst setup path at SS runs from `lst_list[75]` (550 ps input
 budget) into `u_encap.containers`.
+
+The pictures are of the release run of ba38928.
 
 ![Placed pipe](../../doc/images/srh_pipe_place.png)
 ![Routed pipe](../../doc/images/srh_pipe_route.png)

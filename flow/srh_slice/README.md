@@ -150,7 +150,7 @@ update's M4, such a chain takes 0.60 ps/um (0.92 ps/um where the router
 lays it on M2). The pipe's timing model limits the slew at its inputs to
 150 ps, so repair and sign-off see a bus that is not repeated enough.
 `bus_image.tcl` draws the band with the repeaters highlighted
-(`doc/images/srh_slice_bus.png`).
+(`doc/images/srh_slice_bus.png`, of the release run of ba38928).
 
 ## GDS
 

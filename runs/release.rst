@@ -73,9 +73,27 @@ after its work, since it repaired slew and hold, not setup. The flat timing
 of ``make checks`` read the same -3.1 ps. The kit-update ECO repairs
 setup on its own extraction, and the ECO'd slice passed with +18.3 ps.
 
-The repair on extracted wires now repairs setup to 10 ps before hold
-(the commit after this record). A copy of this run's routed top, before
-that repair, gave SCRATCH9_LINE
+The repair on extracted wires now repairs setup at SS to 10 ps before
+hold (commit 098f486). On a copy of this run's build, from the routed top
+before its repair (``5_2_route.odb`` and its extraction), that repair
+swapped one cell's threshold voltage and read +31.6 ps of setup at SS and
++10.2 ps of hold at FF; with 9 hold buffers it changed 11 of 25,276
+cells, and the route after it ended with 0 markers at the first attempt.
+``signoff run signoff/srh_slice.toml -j 6`` on that copy, with its own
+``--out`` and not recorded, passed slack (setup +31.5 ps, hold +11.0 ps)
+and every other check but two that the copy cannot pass::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail srh_pipe: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       19 of 20 items passed, 0 s
+            fail power_mw: 44.201, recorded as 130.51 (within 2.61)
+    SIGNOFF FAIL srh_slice (not signed off): 28 passed; failed: levels, record; ...
+
+The copy held the pipe's build but not the pipe's sign-off run, so no run
+of its own had judged the pipe's GDS, and the top's power left out the
+pipes' 4 x 21.4 mW that their run gives. Only a release run of commit
+098f486 or later shows the whole sign-off.
+
 
 The pipe's hold ECO route
 ~~~~~~~~~~~~~~~~~~~~~~~~~

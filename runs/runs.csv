@@ -87,3 +87,4 @@ release8_pipe,srh_pipe,final,28.4,0,3.5,0,0,5857,2026-12-28,ba38928,"release run
 release8_slice,srh_slice,final,-3.1,-3.1,11.0,0,0,,2026-12-28,ba38928,"release run of ba38928; global-route gate passed (+27.3 ps hold SS, +19.6 ps FF); detailed route and the route after the repair 0 markers; SIGNOFF FAIL srh_slice (28 passed): setup -3.1 ps at SS, u_arbiter.g_queue[3].occupied[0] to u_store.u_policy.u_ram/addr_in[0]; the repair on extracted wires did not repair setup"
 release8_pipe_eco,srh_pipe_eco,kit-update ECO,18.4,0,4.0,0,0,,2026-12-28,ba38928,"release run of ba38928; 3 of 27264 cells changed, no barred cell; SIGNOFF PASS srh_pipe_eco (29 passed); --release PASS (30 passed)"
 release8_slice_eco,srh_slice_eco,kit-update ECO,18.3,0,9.5,0,0,,2026-12-28,ba38928,"release run of ba38928; 93 of 25286 cells changed (0.37%), no barred cell; SIGNOFF PASS srh_slice_eco (30 passed); --release PASS (31 passed); eco-checks passed (flat worst slack 7.6 ps); model_compare PASS"
+scratch_098f486_slice,srh_slice,repair on extracted wires,31.6,0,10.2,0,0,,2026-12-29,098f486,"copy of the release run of ba38928's build from 5_2_route.odb, route_repair.tcl of 098f486: setup repair swapped one cell's threshold voltage, 11 of 25276 cells changed, route 0 markers at the first attempt; signoff (own --out, not recorded): slack PASS, setup +31.5 ps, hold +11.0 ps; levels and record failed because the copy held no pipe sign-off run"

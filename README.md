@@ -36,7 +36,10 @@ The slice after the kit-update ECO, the product, signed off; the frozen
 slice missed by 3.1 ps, so the release is not signed off. The top's repair
 on extracted wires repaired slew and hold but not setup. It now repairs
 setup at SS to 10 ps first (commit 098f486); on a copy of this run's
-routed top that read +31.6 ps, SCRATCH9_README. No release run of
+routed top that read +31.6 ps, and the sign-off on that copy passed
+slack with +31.5 ps of setup and +11.0 ps of hold, failing only the two
+checks that need the pipe's own sign-off run, which the copy did not
+hold (`runs/release.rst`). No release run of
 commit 098f486 or later has been made.
 
 The bench's eleven runs, the directed REPLACE-C-SID cases among them,
@@ -158,9 +161,9 @@ memory, about 40 GB of disk for `build/`.
 | `python3 scripts/compare_builds.py A B` | Two builds of the top, stage by stage |
 
 The test command is `make ci`; `.ci/run` installs what it uses and runs
-it. It passed, 10 of 10, on a fresh clone of commit 64eb5af with an empty
-HOME (2026-12-28, 20:05 to 20:13 UTC); the commit after it changes this
-sentence only.
+it. It passed, 10 of 10, on a fresh clone of commit 098f486 with an empty
+HOME (2026-12-29, 00:22 to 00:29 UTC). The commits after it change the
+documents, the run tables and `scripts/cell_classes.py`.
 
 `build/` holds every result and is not committed. Each flow stage reruns
 only when the content of its inputs changes.

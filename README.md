@@ -113,7 +113,10 @@ Open:
 - Release 1.0 itself: the frozen slice missed setup by 3.1 ps at SS in the
   release run of ba38928, and with it `make checks`, whose kit tests then
   did not run. A release run of commit 098f486 or later, with the setup
-  repair on extracted wires, is still to be made.
+  repair on extracted wires, is still to be made. `make signoff` of
+  commit fb9e2b8 in the build of the run of ba38928, which reuses every
+  stage whose inputs are unchanged and builds the top again from its
+  clock tree, began at 01:00 UTC on 2026-12-29.
 - The pipe's hold ECO stops on pins without an access point, and clearing
   their nets only moves the stop: the release run of ba38928 needed all
   five attempts that the recipe allows (`flow/srh_pipe/README.md`), one
@@ -161,9 +164,9 @@ memory, about 40 GB of disk for `build/`.
 | `python3 scripts/compare_builds.py A B` | Two builds of the top, stage by stage |
 
 The test command is `make ci`; `.ci/run` installs what it uses and runs
-it. It passed, 10 of 10, on a fresh clone of commit 098f486 with an empty
-HOME (2026-12-29, 00:22 to 00:29 UTC). The commits after it change the
-documents, the run tables and `scripts/cell_classes.py`.
+it. It passed, 10 of 10, on a fresh clone of commit fb9e2b8 with an empty
+HOME (2026-12-29, 00:59 to 01:03 UTC), and on one of commit 098f486
+(00:22 to 00:29); the commit after fb9e2b8 changes the README only.
 
 `build/` holds every result and is not committed. Each flow stage reruns
 only when the content of its inputs changes.

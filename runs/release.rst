@@ -1,6 +1,54 @@
 Release runs
 ============
 
+Run of fb9e2b8 in the build of the run of ba38928
+-------------------------------------------------
+
+``make signoff`` of commit fb9e2b8, with the setup repair on extracted
+wires of commit 098f486, in the checkout and ``build/`` of the run of
+ba38928, begun at 01:00 UTC on 2026-12-29 and ended at about 03:20 with
+``signed off: every level SIGNOFF PASS and every own check passed``.
+Every stage whose inputs were unchanged was reused: the pipe's flow and
+views, the pipe's ECO, the top up to its placement. The top was built again
+from its clock tree, since ``settings_cts.tcl`` is an input of that stage;
+its ``4_cts.odb`` came out the same byte for byte as in the run of ba38928,
+and its global route gave the same slack. This is not a release run from
+an empty ``build/``.
+
+================= ======= ==================================================================
+Step              Time    Result
+================= ======= ==================================================================
+pipe_layout       3 s     ok: every stage skipped, inputs unchanged
+eco_pipe          15 s    ok: stages skipped; its checks passed again
+pipe_signoff      851 s   ``SIGNOFF PASS srh_pipe: 28 passed`` (setup +28.4 ps, hold +3.5 ps)
+top_layout        3916 s  ok: detailed route 0 markers (peak 22.9 GB); the repair on
+                          extracted wires read -3.1 ps of setup at SS, swapped one cell's
+                          threshold voltage and added 9 hold buffers (11 of 25,276 cells),
+                          then +31.6 ps of setup at SS and +10.2 ps of hold at FF; route
+                          after it 0 markers
+top_signoff       1942 s  ``SIGNOFF PASS srh_slice: 29 passed`` (setup +31.5 ps, hold +11.0 ps)
+eco_top           1304 s  ok: 92 of 25,286 cells changed (0.36%), no barred cell
+eco_pipe_signoff  899 s   ``SIGNOFF PASS srh_pipe_eco: 29 passed`` (setup +18.4 ps, hold +4.0 ps)
+checks            1932 s  ok: 10 checks, flat timing worst slack 6.8 ps (setup +28.4 ps at
+                          SS, hold +6.8 ps at FF); the kit's tests passed
+eco_top_signoff   2220 s  ``SIGNOFF PASS srh_slice_eco: 30 passed`` (setup +18.3 ps, hold
+                          +9.5 ps)
+eco_checks        1377 s  ok: flat timing worst slack 7.6 ps over 4 sessions
+handoff           737 s   ok: ``model_compare: PASS, 112 interface figures in 2 sessions,
+                          the model nowhere optimistic by more than 10 ps``
+================= ======= ==================================================================
+
+``signoff run --release``, each with its own ``--out``: ``SIGNOFF PASS
+srh_pipe: 29 passed``, ``SIGNOFF PASS srh_pipe_eco: 30 passed`` and
+``SIGNOFF PASS srh_slice: 30 passed``.
+``srh_slice_eco`` under ``--release`` began at 03:16 UTC.
+
+The path that the run of ba38928 missed, from
+``u_arbiter.g_queue[3].occupied[0]`` to the policy RAM's address, read
++31.5 ps in the frozen slice's flat timing and +19.3 ps in the ECO'd
+slice's. The pipe and both ECO'd levels gave the sign-off slacks of the
+run of ba38928; the top's ECO changed 92 cells there, against 93.
+
 Release run of ba38928
 ----------------------
 

@@ -88,3 +88,5 @@ release8_slice,srh_slice,final,-3.1,-3.1,11.0,0,0,,2026-12-28,ba38928,"release r
 release8_pipe_eco,srh_pipe_eco,kit-update ECO,18.4,0,4.0,0,0,,2026-12-28,ba38928,"release run of ba38928; 3 of 27264 cells changed, no barred cell; SIGNOFF PASS srh_pipe_eco (29 passed); --release PASS (30 passed)"
 release8_slice_eco,srh_slice_eco,kit-update ECO,18.3,0,9.5,0,0,,2026-12-28,ba38928,"release run of ba38928; 93 of 25286 cells changed (0.37%), no barred cell; SIGNOFF PASS srh_slice_eco (30 passed); --release PASS (31 passed); eco-checks passed (flat worst slack 7.6 ps); model_compare PASS"
 scratch_098f486_slice,srh_slice,repair on extracted wires,31.6,0,10.2,0,0,,2026-12-29,098f486,"copy of the release run of ba38928's build from 5_2_route.odb, route_repair.tcl of 098f486: setup repair swapped one cell's threshold voltage, 11 of 25276 cells changed, route 0 markers at the first attempt; signoff (own --out, not recorded): slack PASS, setup +31.5 ps, hold +11.0 ps; levels and record failed because the copy held no pipe sign-off run"
+signoff_fb9e2b8_slice,srh_slice,final,31.5,0,11.0,0,0,,2026-12-29,fb9e2b8,"make signoff of fb9e2b8 in the build of the release run of ba38928 (unchanged stages reused, top rebuilt from its clock tree, 4_cts.odb identical); repair on extracted wires: setup -3.1 to +31.6 ps at SS, 11 cells; SIGNOFF PASS srh_slice (29 passed); --release PASS (30 passed); make checks passed"
+signoff_fb9e2b8_slice_eco,srh_slice_eco,kit-update ECO,18.3,0,9.5,0,0,,2026-12-29,fb9e2b8,"make signoff of fb9e2b8 as above; 92 of 25286 cells changed (0.36%); SIGNOFF PASS srh_slice_eco (30 passed); eco-checks and model_compare passed; pipe and pipe ECO sign-offs PASS with the figures of ba38928"

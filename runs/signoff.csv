@@ -47,10 +47,10 @@ srh_slice,hold_slack_ns,0.011039
 srh_slice,max_delays_ns,1
 srh_slice,period_ns,1
 srh_slice,power_mw,129.812
-srh_slice,setup_slack_ns,-0.003129
+srh_slice,setup_slack_ns,0.031485
 srh_slice,synth_cells,6875
 srh_slice,timed_endpoints,24217
-srh_slice,wire_length_um,514358
+srh_slice,wire_length_um,514359
 srh_slice_eco,bench_encap_per_kcycle,1000
 srh_slice_eco,bench_hdr_per_kcycle,1000
 srh_slice_eco,bench_latency_cycles,9
@@ -68,4 +68,4 @@ srh_slice_eco,power_mw,130.47
 srh_slice_eco,setup_slack_ns,0.018306
 srh_slice_eco,synth_cells,6875
 srh_slice_eco,timed_endpoints,24217
-srh_slice_eco,wire_length_um,514220
+srh_slice_eco,wire_length_um,514222

@@ -14,36 +14,35 @@ a kit-update ECO (barred cells, 12% more M1 to M5 capacitance).
 
 ![The slice after the kit-update ECO: the pipes as blocks in a row, the SRAM columns at the west edge, the north band above](doc/images/srh_slice_eco.png)
 
-## Release 1.0: not signed off yet
+## Release 1.0: every level signed off
 
 REPLACE-C-SID follows RFC 9800 (Compressed SRv6 Segment List Encoding)
 from commit ecf1309 on: the index is `DA[126:127]` at every block length,
 C-SID *i* is bytes 4*i* to 4*i* + 3 of its container, and a zero C-SID
-ends the container. The release run of commit ba38928 (`runs/release.rst`,
-"Release run of ba38928") built that RTL at every level:
+ends the container. `make signoff` of commit fb9e2b8 ended with "signed
+off: every level SIGNOFF PASS and every own check passed"
+(`runs/release.rst`, "Run of fb9e2b8 in the build of the run of
+ba38928"). It ran in the build of the release run of ba38928 and reused
+every stage whose inputs were unchanged; the top was built again from its
+clock tree. A release run of fb9e2b8 from an empty `build/` has not been
+made.
 
-| Level | Release run of ba38928 |
-|---|---|
-| `srh_pipe` | SIGNOFF PASS, 28 passed (setup +28.4 ps, hold +3.5 ps); `--release` PASS, 29 passed |
-| `srh_pipe_eco` | SIGNOFF PASS, 29 passed (setup +18.4 ps, hold +4.0 ps); `--release` PASS, 30 passed |
-| `srh_slice` | SIGNOFF FAIL, 28 passed: setup -3.1 ps at SS, `u_arbiter.g_queue[3].occupied[0]` to `u_store.u_policy.u_ram/addr_in[0]` |
-| `srh_slice_eco` | SIGNOFF PASS, 30 passed (setup +18.3 ps, hold +9.5 ps); `--release` PASS, 31 passed |
-| `make checks` | FAIL: flat timing, the same -3.1 ps; the other 9 checks passed; the kit's tests did not run after it |
-| `make eco-checks` | PASS, 9 checks and 4 fail-once tests |
-| `make handoff handoff-compare handoff-selftest` | PASS |
+| Level | `make signoff` of fb9e2b8 | Release run of ba38928 |
+|---|---|---|
+| `srh_pipe` | SIGNOFF PASS, 28 passed (setup +28.4 ps, hold +3.5 ps); `--release` PASS, 29 passed | the same figures; `--release` PASS |
+| `srh_pipe_eco` | SIGNOFF PASS, 29 passed (setup +18.4 ps, hold +4.0 ps); `--release` PASS, 30 passed | the same figures; `--release` PASS |
+| `srh_slice` | SIGNOFF PASS, 29 passed (setup +31.5 ps, hold +11.0 ps); `--release` PASS, 30 passed | SIGNOFF FAIL: setup -3.1 ps at SS into the policy RAM's address |
+| `srh_slice_eco` | SIGNOFF PASS, 30 passed (setup +18.3 ps, hold +9.5 ps); `--release` begun at 03:16 UTC, no verdict yet | SIGNOFF PASS, same figures; `--release` PASS, 31 passed |
+| `make checks` | PASS, 10 checks (flat worst slack 6.8 ps), and the kit's tests | FAIL on the same -3.1 ps |
+| `make eco-checks` | PASS (flat worst slack 7.6 ps) | PASS |
+| `make handoff handoff-compare handoff-selftest` | PASS | PASS |
 
-The slice after the kit-update ECO, the product, signed off; the frozen
-slice missed by 3.1 ps, so the release is not signed off. The top's repair
-on extracted wires repaired slew and hold but not setup. It now repairs
-setup at SS to 10 ps first (commit 098f486); on a copy of this run's
-routed top that read +31.6 ps, and the sign-off on that copy passed
-slack with +31.5 ps of setup and +11.0 ps of hold, failing only the two
-checks that need the pipe's own sign-off run, which the copy did not
-hold (`runs/release.rst`). No release run of
-commit 098f486 or later has been made.
+The frozen slice's miss in the run of ba38928 came from the top's repair
+on extracted wires, which repaired slew and hold but not setup; commit
+098f486 repairs setup at SS to 10 ps there first.
 
 The bench's eleven runs, the directed REPLACE-C-SID cases among them,
-passed on the final netlists of all four levels in that run (the
+passed on the final netlists of all four levels in both runs (the
 sign-off's gatesim, 22 of 22 items at each level), and the size check
 passed at both levels (19,856 and 6,875 synthesized cells).
 
@@ -52,8 +51,10 @@ passed at both levels (19,856 and 6,875 synthesized cells).
 The ECO'd slice under the updated kit, release run of commit ba38928:
 its two ECO sign-offs, `make eco-checks` and `make handoff handoff-compare`
 inside `make signoff`, and `scripts/cell_classes.py` on its ECO'd
-databases. `runs/signoff.csv` holds that run's recorded figures of all
-four levels.
+databases. The `make signoff` of commit fb9e2b8 gave the same sign-off
+slacks, flat timing, clock figures, IR drop and cell counts, and 92 ECO
+changes at the top. `runs/signoff.csv` holds the recorded figures of that
+run of fb9e2b8 at all four levels.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -83,10 +84,10 @@ Closed:
 - REPLACE-C-SID under RFC 9800 in the RTL (commit ecf1309), the interface
   specification, the reference model and the directed cases, which passed
   on the final netlists of all four levels in the release run of ba38928.
-- The pipe, the pipe's kit-update ECO and the slice's kit-update ECO of
-  the mended RTL passed the sign-off command, recorded and under
-  `--release`, in the release run of ba38928; with them `make eco-checks`
-  and the hand-off comparison.
+- Every level of the mended RTL passed the sign-off command, recorded,
+  and the first three under `--release`, with every own check and the hand-off, in
+  `make signoff` of commit fb9e2b8 (table above). In the release run of
+  ba38928 all but the frozen slice had passed.
 - Both levels and both ECOs of the RTL before the mend passed the
   sign-off command, recorded and under `--release`, in the fourth release
   run, of commit 31d8758.
@@ -110,13 +111,9 @@ Closed:
   with their fail-once tests (`doc/checks.rst`).
 
 Open:
-- Release 1.0 itself: the frozen slice missed setup by 3.1 ps at SS in the
-  release run of ba38928, and with it `make checks`, whose kit tests then
-  did not run. A release run of commit 098f486 or later, with the setup
-  repair on extracted wires, is still to be made. `make signoff` of
-  commit fb9e2b8 in the build of the run of ba38928, which reuses every
-  stage whose inputs are unchanged and builds the top again from its
-  clock tree, began at 01:00 UTC on 2026-12-29.
+- A release run of commit fb9e2b8 or later from an empty `build/`: the
+  sign-off of every level stands on a `make signoff` that reused the
+  unchanged stages of the run of ba38928.
 - The pipe's hold ECO stops on pins without an access point, and clearing
   their nets only moves the stop: the release run of ba38928 needed all
   five attempts that the recipe allows (`flow/srh_pipe/README.md`), one

@@ -161,9 +161,10 @@ memory, about 40 GB of disk for `build/`.
 | `python3 scripts/compare_builds.py A B` | Two builds of the top, stage by stage |
 
 The test command is `make ci`; `.ci/run` installs what it uses and runs
-it. It passed, 10 of 10, on a fresh clone of commit fb9e2b8 with an empty
-HOME (2026-12-29, 00:59 to 01:03 UTC), and on one of commit 098f486
-(00:22 to 00:29); the commit after fb9e2b8 changes the README only.
+it. It passed, 10 of 10, on a fresh clone of commit ab180fd with an empty
+HOME (2026-12-29, 03:22 to 03:27 UTC), and on ones of fb9e2b8 and
+098f486; the commits after ab180fd change the README and the release
+record only.
 
 `build/` holds every result and is not committed. Each flow stage reruns
 only when the content of its inputs changes.

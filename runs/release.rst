@@ -41,7 +41,7 @@ handoff           737 s   ok: ``model_compare: PASS, 112 interface figures in 2 
 ``signoff run --release``, each with its own ``--out``: ``SIGNOFF PASS
 srh_pipe: 29 passed``, ``SIGNOFF PASS srh_pipe_eco: 30 passed`` and
 ``SIGNOFF PASS srh_slice: 30 passed``.
-``srh_slice_eco`` under ``--release`` began at 03:16 UTC.
+``SIGNOFF PASS srh_slice_eco: 31 passed`` (03:16 to 03:51).
 
 The path that the run of ba38928 missed, from
 ``u_arbiter.g_queue[3].occupied[0]`` to the policy RAM's address, read

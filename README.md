@@ -32,7 +32,7 @@ made.
 | `srh_pipe` | SIGNOFF PASS, 28 passed (setup +28.4 ps, hold +3.5 ps); `--release` PASS, 29 passed | the same figures; `--release` PASS |
 | `srh_pipe_eco` | SIGNOFF PASS, 29 passed (setup +18.4 ps, hold +4.0 ps); `--release` PASS, 30 passed | the same figures; `--release` PASS |
 | `srh_slice` | SIGNOFF PASS, 29 passed (setup +31.5 ps, hold +11.0 ps); `--release` PASS, 30 passed | SIGNOFF FAIL: setup -3.1 ps at SS into the policy RAM's address |
-| `srh_slice_eco` | SIGNOFF PASS, 30 passed (setup +18.3 ps, hold +9.5 ps); `--release` begun at 03:16 UTC, no verdict yet | SIGNOFF PASS, same figures; `--release` PASS, 31 passed |
+| `srh_slice_eco` | SIGNOFF PASS, 30 passed (setup +18.3 ps, hold +9.5 ps); `--release` PASS, 31 passed | SIGNOFF PASS, same figures; `--release` PASS, 31 passed |
 | `make checks` | PASS, 10 checks (flat worst slack 6.8 ps), and the kit's tests | FAIL on the same -3.1 ps |
 | `make eco-checks` | PASS (flat worst slack 7.6 ps) | PASS |
 | `make handoff handoff-compare handoff-selftest` | PASS | PASS |
@@ -84,8 +84,8 @@ Closed:
 - REPLACE-C-SID under RFC 9800 in the RTL (commit ecf1309), the interface
   specification, the reference model and the directed cases, which passed
   on the final netlists of all four levels in the release run of ba38928.
-- Every level of the mended RTL passed the sign-off command, recorded,
-  and the first three under `--release`, with every own check and the hand-off, in
+- Every level of the mended RTL passed the sign-off command, recorded
+  and under `--release`, with every own check and the hand-off, in
   `make signoff` of commit fb9e2b8 (table above). In the release run of
   ba38928 all but the frozen slice had passed.
 - Both levels and both ECOs of the RTL before the mend passed the
